@@ -1,0 +1,26 @@
+{
+  "top": "corr_part",
+  "files": [
+    "rtl/corr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/part_phase.sv",
+    "rtl/part_rotate.sv",
+    "rtl/part_detect.sv",
+    "rtl/part_gate.sv",
+    "rtl/part_accum.sv",
+    "rtl/corr_part.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.33, "target_ns": 8.33}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/tororo_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/corr_part/settings.tcl", "sdc": ["flow/sdc/corr_part_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
