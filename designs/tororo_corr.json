@@ -14,18 +14,45 @@
     "rtl/corr_ingest.sv",
     "rtl/corr_decode.sv",
     "rtl/corr_predict.sv",
+    "rtl/corr_counter.sv",
+    "rtl/corr_outport.sv",
     "rtl/corr_merge.sv",
     "rtl/tororo_corr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.33, "target_ns": 8.33}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.33,
+      "target_ns": 8.33
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/tororo_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "corr_part"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "corr_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tororo_corr.mk", "sdc": ["flow/sdc/tororo_corr_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tororo_corr.mk",
+    "sdc": [
+      "flow/sdc/tororo_corr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -180,7 +180,7 @@ polarizations) is multiplied by the phasor of its phase ``p`` from the
 active slot at the beat's pair index. The phasor is ``(C(p), S(p))`` with
 ``C(p) = round(A cos(2 pi p / 256))`` and ``S(p) = round(A sin(2 pi p /
 256))``, where ``A = 2^(PHASOR_BITS-1) - 1`` and ``round`` rounds half away
-from zero. ``PHASOR_BITS`` is 8.
+from zero. ``PHASOR_BITS`` is 7, so ``A`` is 63.
 
 For input ``(a, b)`` the rotated value is ``u = a C - b S`` and
 ``v = a S + b C``. Each of ``u`` and ``v`` is requantized with the shift
@@ -234,6 +234,14 @@ block. Within a run, a new segment starts whenever the bin differs from the
 bin of the run's previous beat. A run may have two segments. From the
 start of a third segment, the rest of the run in that partition is dropped:
 its products are not added, and each dropped beat adds 2 to ``DROPPED``.
+
+Every segment costs the accumulator one read and one write. A sample frame
+of fewer than 3 sample beats must therefore be followed by at least two
+cycles without a sample beat (its successor's header counts as one) before
+the next sample beat. Back-to-back frames of one or two beats, each with a
+bin change, need more accumulator cycles than there are, and samples are
+then lost. Frames of 3 or more beats, and any input that keeps this rule,
+lose nothing.
 
 4.5 Blanking
 ------------
@@ -324,8 +332,15 @@ The table gives the outcome wherever requests meet on one resource.
    ===========================================  =================================================
 
 A status packet or dump begins no earlier than 4 cycles after its request is
-presented. The counters may include events caused by beats presented after
-the status request, up to the packet's first beat.
+presented. With the output idle, a status packet begins within 32 cycles of
+its request, and a dump's first beat within 48 cycles of its request (or of
+the cycle in which it can start, for a held request). The counters and the
+flags of a status packet are taken in one cycle between the request and the
+packet's first beat, so they may include events caused by beats presented
+after the request. A status request that arrives in the cycle in which the
+waiting one starts may be accepted or refused. Because a waiting status
+request goes first, status requests closer together than a status packet
+delay a dump for as long as they continue.
 
 7. Reset
 ========
@@ -336,10 +351,11 @@ ignored, and the first beat that can be accepted is the one presented in
 the first cycle with ``rst_n`` high.
 
 Reset clears the registers, the dispersion offsets, the counters, any
-waiting request and any packet in progress. ``out_valid`` is low from the
-second cycle of reset until a status packet or dump is ready after reset.
-A beat transferred in the first cycle of reset is part of a packet that is
-then lost. After reset, each partition clears its 512 accumulator words in
+waiting request and any packet in progress. It reaches the output stage at
+the east edge three cycles after the pin, so ``out_valid`` is low from the
+fourth cycle after ``rst_n`` is first sampled low until a status packet or
+dump is ready after reset. A beat transferred in the first three of those
+cycles belongs to a packet that is then lost. After reset, each partition clears its 512 accumulator words in
 a sweep of 512 cycles. ``READY`` is set when every sweep has finished, and
 blocks are blanked until 520 cycles after reset (section 4.5). The phase
 table keeps its contents, but no slot is active.
@@ -384,6 +400,7 @@ The partition sees only register writes to ``CONTROL`` (address 0) and
 active slot before they reach it. ``dmp_valid`` and ``dmp_data`` follow
 ``dmp_rd`` by exactly 5 cycles at the partition pins, and the word is
 cleared after it is read. ``dmp_rd`` is given only while ``sts_idle`` is
-high. ``sts_ready`` goes high no later than 516 cycles after the first cycle in
+high, at most once every two cycles, and never for the same word twice
+within 3 cycles. ``sts_ready`` goes high no later than 516 cycles after the first cycle in
 which the partition's ``rst_n`` is high, and stays high until the next
 reset.

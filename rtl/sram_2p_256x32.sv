@@ -16,6 +16,8 @@ module sram_2p_256x32 (
     input  logic [31:0] write_data
 );
 
+    logic [31:0] unused_read_data;
+
     // Port A reads and port B writes. The macro has no collision logic, so
     // the caller never writes the word that it reads in the same cycle.
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -43,7 +45,7 @@ module sram_2p_256x32 (
         .B_ADDR      (write_addr),
         .B_DIN       (write_data),
         .B_DLY       (1'b1),
-        .B_DOUT      (),
+        .B_DOUT      (unused_read_data),
         .B_BM        ({32{1'b1}}),
         .B_BIST_CLK  (1'b0),
         .B_BIST_EN   (1'b0),
