@@ -32,7 +32,30 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "tororo_tb",
+    "files": [
+      "model/tororo_model.sv",
+      "tb/tororo_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=gate_edges",
+      "+test=frames",
+      "+test=stalls",
+      "+test=order",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=saturate",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/tororo_model.sv",
   "macros": [

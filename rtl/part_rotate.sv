@@ -176,18 +176,14 @@ module part_rotate
     end
 
     // ------------------------------------------------------------------------
-    // Complex multiplies with the rounding term
+    // Complex multiplies
     // ------------------------------------------------------------------------
 
     // Component 2c is the real part of value c, 2c + 1 its imaginary part
     logic                             rotated_clk;
     logic [3:0]                       rotated_shift;
-    logic signed [ROTATED_BITS-1:0]   rounding;
     logic [2*VALUES*ROTATED_BITS-1:0] rotated_next;
     logic [2*VALUES*ROTATED_BITS-1:0] rotated;
-
-    // Half of the last bit kept, or zero for no shift
-    assign rounding = ROTATED_BITS'((17'd1 << phasor_shift) >> 1);
 
     for (genvar value = 0; value < VALUES; value++) begin : g_multiply
         logic signed [7:0]             a;
@@ -200,8 +196,8 @@ module part_rotate
         assign c = cosine[PHASOR_BITS*value +: PHASOR_BITS];
         assign s = sine[PHASOR_BITS*value +: PHASOR_BITS];
 
-        assign rotated_next[ROTATED_BITS*(2*value) +: ROTATED_BITS]   = a * c - b * s + rounding;
-        assign rotated_next[ROTATED_BITS*(2*value+1) +: ROTATED_BITS] = a * s + b * c + rounding;
+        assign rotated_next[ROTATED_BITS*(2*value) +: ROTATED_BITS]   = a * c - b * s;
+        assign rotated_next[ROTATED_BITS*(2*value+1) +: ROTATED_BITS] = a * s + b * c;
     end
 
     clock_gate u_rotated_gate (
@@ -217,13 +213,18 @@ module part_rotate
     end
 
     // ------------------------------------------------------------------------
-    // Shift and saturation to -7..+7
+    // Rounding, shift and saturation to -7..+7
     // ------------------------------------------------------------------------
 
     localparam logic signed [ROTATED_BITS-1:0] LIMIT = ROTATED_BITS'(7);
 
     logic                           quant_clk;
+    logic signed [ROTATED_BITS-1:0] rounding;
     logic [2*VALUES*QUANT_BITS-1:0] quant_next;
+
+    // Half of the last bit kept, or zero for no shift. It is added here and
+    // not in the multiply tree, which has no time to spare.
+    assign rounding = ROTATED_BITS'((17'd1 << rotated_shift) >> 1);
 
     for (genvar component = 0; component < 2 * VALUES; component++) begin : g_requantize
         logic signed [ROTATED_BITS-1:0] unshifted;
@@ -231,7 +232,7 @@ module part_rotate
         logic                           above;
         logic                           below;
 
-        assign unshifted = rotated[ROTATED_BITS*component +: ROTATED_BITS];
+        assign unshifted = rotated[ROTATED_BITS*component +: ROTATED_BITS] + rounding;
         assign shifted   = unshifted >>> rotated_shift;
         assign above     = shifted > LIMIT;
         assign below     = shifted < -LIMIT;

@@ -1,0 +1,94 @@
+# ============================================================================
+# load.tcl    Views, settings and checkpoints shared by every stage
+# ============================================================================
+
+package require json
+
+set design   $::env(DESIGN)
+set out_dir  build/$design
+source flow/$design/settings.tcl
+set_thread_count $thread_count
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set channel [open designs/$design.json]
+set spec    [json::json2dict [read $channel]]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The kit's SRAM views are characterised at -55 C for the fast corner.
+set corner_cells {
+    slow    sg13g2_stdcell_slow_1p08V_125C
+    typ     sg13g2_stdcell_typ_1p20V_25C
+    fast    sg13g2_stdcell_fast_1p32V_m40C
+}
+set corner_srams {
+    slow    slow_1p08V_125C
+    typ     typ_1p20V_25C
+    fast    fast_1p32V_m55C
+}
+
+# Kit memories come from the PDK, a hardened level from its own build folder.
+proc macro_view {macro kind corner} {
+    global sram_dir corner_srams
+    if {[file exists $sram_dir/lef/$macro.lef]} {
+        if {$kind eq "lef"} {
+            return $sram_dir/lef/$macro.lef
+        }
+        return $sram_dir/lib/${macro}_[dict get $corner_srams $corner].lib
+    }
+    if {$kind eq "lef"} {
+        return build/$macro/$macro.lef
+    }
+    return build/$macro/${macro}_$corner.lib
+}
+
+proc read_lefs {} {
+    global platform_dir spec
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach macro [dict get $spec macros] {
+        read_lef [macro_view $macro lef slow]
+    }
+}
+
+# One corner is read plainly, several as named corners.
+proc read_libs {corners} {
+    global platform_dir spec corner_cells
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option {}
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        read_liberty {*}$option $platform_dir/lib/[dict get $corner_cells $corner].lib
+        foreach macro [dict get $spec macros] {
+            read_liberty {*}$option [macro_view $macro lib $corner]
+        }
+    }
+}
+
+proc load_checkpoint {name corners} {
+    global out_dir
+    read_db $out_dir/$name.odb
+    read_libs $corners
+}
+
+proc save_checkpoint {name} {
+    global out_dir
+    write_db $out_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Timing setup
+# ----------------------------------------------------------------------------
+proc read_mode {mode} {
+    global design
+    read_sdc flow/sdc/${design}_$mode.sdc
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}

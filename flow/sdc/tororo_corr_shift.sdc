@@ -1,0 +1,65 @@
+# ============================================================================
+# tororo_corr_shift.sdc    Top-level constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock core_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Shift
+# ----------------------------------------------------------------------------
+# Shift mode: the enable holds every scan mux on its scan input and every
+# clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# On-chip variation and design rules
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+set_max_fanout 8 [current_design]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The functional budgets stand in shift mode too. The neighbours' trees may
+# be up to 0.7 ns later than this block's mean arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Stream from the channelizer, which abuts the west edge
+set stream [get_ports {in_valid in_frame in_data[*]}]
+set_input_delay  {*}$outside -max 4.0  $stream
+set_input_delay  {*}$outside -min 0.0  $stream
+
+# Readout block across the chip, on the east edge
+set readout [get_ports {out_valid out_last out_data[*]}]
+set_output_delay {*}$outside -max 4.2  $readout
+set_output_delay {*}$outside -min -0.7 $readout
+set_input_delay  {*}$outside -max 4.9  [get_ports out_ready]
+set_input_delay  {*}$outside -min 0.0  [get_ports out_ready]
+
+# Reset from the chip's reset synchronizer, registered at the west pin
+set_input_delay  {*}$outside -max 4.0  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0  [get_ports rst_n]
+
+# Scan chains from the test controller
+set_input_delay  {*}$outside -max 4.0  [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4.2  [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.7 [get_ports {scan_out[*]}]

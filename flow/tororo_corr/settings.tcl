@@ -1,0 +1,82 @@
+# ============================================================================
+# settings.tcl    Flow settings of the top level tororo_corr
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+set thread_count        4
+set modes               {func shift}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partition is hardened, so its Liberty view stands in for its RTL.
+set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set synth_blackboxes    {corr_part}
+set abc_driver          sg13g2_buf_4
+set abc_load_ff         6.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partitions by instance name: orientation, column and row
+set partitions {
+    u_part0             {R0    west  north}
+    u_part1             {MY    east  north}
+    u_part2             {MX    west  south}
+    u_part3             {R180  east  south}
+}
+
+set site_width          0.48
+set row_height          3.78
+set edge_margin         20.16
+set channel_width       38.40
+set partition_halo      2.40
+
+# The band is sized from the top's own cells, between 150 and 200 um.
+set band_min            150.0
+set band_max            200.0
+set band_utilization    0.55
+set buffer_allowance    0.20
+
+set edge_pin_layers     {Metal3 Metal5}
+set clock_pin_layer     Metal4
+
+set signal_layers       {Metal2 TopMetal1}
+set supply_top_layer    TopMetal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set strap_pitch         75.6
+set strap_width         2.2
+set strap_pair_spacing  8.0
+set strap_offset        13.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains         34
+set scan_max_length     500
+set partition_chains    8
+set scan_twins {
+    sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+}
+
+# Chains from north to south, the order of their pins on both edges. Chain
+# 8k+j threads chain j of u_partk, and chains 32 and 33 hold top flops only.
+set chain_order {
+    0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+    32 33
+    16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.60
+set timing_driven       1

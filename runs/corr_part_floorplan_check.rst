@@ -1,0 +1,91 @@
+========================================
+Partition: floorplan check on bad input
+========================================
+
+The floorplan and scan check reads a placed database and judges nine
+items: the planned and placed utilization, macro legality, macro
+orientation, macro keep-outs, the pin neck, routing layers, supply pins and
+scan chains. It was run on three copies of the placed partition that were
+damaged on purpose, and once on a missing database.
+
+1. Damaged copies
+=================
+
+In the first copy a scratch script turned the phase table to R0, moved
+``smp_data[5]`` to the top edge, cut the scan input of one flop, opened the
+VDD pin of one NAND gate and moved an inverter next to the bottom
+accumulator macro. The check failed each of them and exited with status 1,
+as it did for every copy below.
+
+.. code-block:: text
+
+   FAIL macro_orientation: u_phase.u_table.u_macro is R0 in the bottom row
+   FAIL macro_keepout: 1 cells, e.g. _18976_ within 10.0 um of u_accum.g_macro\[2\].u_sram.u_macro
+   FAIL pin_neck: 1 pins outside the neck, e.g. smp_data[5] at (100.0, 1204.82)
+   FAIL supply_pins: 3 open, e.g. VSS: PSM-0069
+   FAIL scan_chains: chain 2 forks or ends without its port after 52 flops
+   check_floorplan: 4 passed, 5 failed
+
+A second copy took 10,000 extra ``sg13g2_nand2_1`` and 5,000 extra
+``sg13g2_buf_16`` cells, unplaced and unconnected, and had the top-east
+accumulator moved 100.001 um west, off the 5 nm grid and onto its
+neighbour.
+
+.. code-block:: text
+
+   FAIL utilization_plan: 57.2% with the allowance for clock, repair and hold buffers, target 53% within 1 point
+   FAIL utilization_placed: 65.9% placed, at most the planned 57.2%
+   FAIL macro_placement: u_accum.g_macro\[1\].u_sram.u_macro overlaps u_accum.g_macro\[0\].u_sram.u_macro
+   FAIL macro_keepout: 2 cells, e.g. u_accum.g_macro\[1\].u_sram.u_macro_225 within 10.0 um of u_accum.g_macro\[1\].u_sram.u_macro
+   FAIL supply_pins: 30000 open, e.g. extra_buf_4999/VSS
+   check_floorplan: 4 passed, 5 failed
+
+A third copy had a TopMetal2 strap added to VDD, the signal layer limit
+raised to TopMetal1, and the phase table moved 3 nm east. The strap is
+also unconnected, so the grid item failed with it.
+
+.. code-block:: text
+
+   FAIL macro_placement: u_phase.u_table.u_macro is off the manufacturing grid
+   FAIL routing_layers: VDD has a strap on TopMetal2
+   FAIL supply_pins: 1 open, e.g. VDD: PSM-0069
+   check_floorplan: 6 passed, 3 failed
+
+A missing database fails too.
+
+.. code-block:: text
+
+   FAIL database: build/flow_dev/broken_place.odb does not exist
+   check_floorplan: 0 passed, 1 failed
+
+2. First runs on the real database
+==================================
+
+On its first placed database, from a scratch netlist with the partition's
+ports that stood in while the RTL was written, the check found two faults
+of the flow itself. Cells added by repair_design had no supply connection, because
+``global_connect`` ran only with the grid, and the chain tracer stopped at
+a flop whose output also drives a partition port. The placement stage now
+runs ``global_connect`` after legalisation, and the tracer passes by
+functional ports.
+
+.. table:: Check results
+
+   ==========================================  ========  ========
+   Database                                    Passed    Failed
+   ==========================================  ========  ========
+   First placement, before the fixes           7         2
+   Placement after the fixes                   9         0
+   First damaged copy                          4         5
+   Second damaged copy                         4         5
+   Third damaged copy                          6         3
+   Missing database                            0         1
+   ==========================================  ========  ========
+
+3. Not checked
+==============
+
+Every item was seen to fail at least once. A detail line names only the
+last fault an item found, so the second copy's off-grid corner is hidden
+by its overlap. The routing-layer item reads pins and straps only, since
+the placed database has no signal wires yet.

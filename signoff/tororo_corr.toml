@@ -1,0 +1,90 @@
+# ============================================================================
+# tororo_corr.toml    Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/tororo_corr.limits.toml"
+design   = "designs/tororo_corr.json"
+patience = 3
+
+[files]
+synth = "build/tororo_corr/1_synth.v"
+odb   = "build/tororo_corr/6_final.odb"
+gds   = "build/tororo_corr/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/tororo_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/tororo_corr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "corr_part"
+lef  = "build/corr_part/corr_part.lef"
+gds  = "build/corr_part/6_final.gds"
+lib  = { slow = "build/corr_part/corr_part_slow.lib", typical = "build/corr_part/corr_part_typ.lib", fast = "build/corr_part/corr_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after floorplanning and are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The stream and readout budgets are the specification's. The reset and the
+# scan chains come from registers beside the block, like the stream. The
+# scan enable must also reach the partitions' own pins by their budget, so
+# it arrives early.
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rst_n", "scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 4.2]
+
+# Shift mode keeps the functional budgets, with the enable held at 1.
+[[timing.port]]
+name      = ["in_valid", "in_frame", "in_data", "rst_n", "scan_in"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["out_ready"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.9]
+
+[[timing.port]]
+name      = ["out_valid", "out_last", "out_data", "scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 4.2]
