@@ -1,0 +1,54 @@
+# ============================================================================
+# checks.mk    Make rules of the project's own checks
+# ============================================================================
+
+CHECK_STAGE    ?= 3_place
+CLOCK_STAGE    ?= 4_cts
+CLOCK_CORNER   ?= slow
+CHECK_LEVELS   := corr_part tororo_corr
+CHECK_LOGS     := build/checks/logs
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+CHECK_STA      := sta -no_init -no_splash -threads 2 -exit
+
+.PHONY: checks check-fourstate check-scan check-flat check-clock
+
+checks: check-fourstate check-scan check-flat check-clock
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of both levels at one stage
+# ----------------------------------------------------------------------------
+# The databases are read where the flow left them, and never rebuilt here.
+define check_views
+	@mkdir -p $(CHECK_LOGS)
+	@for level in $(CHECK_LEVELS); do \
+	    log=$(CHECK_LOGS)/views_$${level}_$(1).log; \
+	    env LEVEL=$$level STAGE=$(1) $(CHECK_OPENROAD) tests/scan_shift/write_views.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; echo "views of $$level $(1) failed, see $$log"; exit 1; }; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-fourstate:
+	tests/fourstate/run.sh
+
+check-scan:
+	$(call check_views,$(CHECK_STAGE))
+	tests/scan_shift/run.sh corr_part $(CHECK_STAGE)
+	tests/scan_shift/run.sh tororo_corr $(CHECK_STAGE)
+
+# One session a corner; both run before the verdict.
+check-flat:
+	$(call check_views,$(CHECK_STAGE))
+	@set -o pipefail; status=0; \
+	for corner in slow fast; do \
+	    env STAGE=$(CHECK_STAGE) CORNER=$$corner $(CHECK_STA) tests/flat_timing.tcl \
+	        | tee $(CHECK_LOGS)/flat_$(CHECK_STAGE)_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+check-clock:
+	$(call check_views,$(CLOCK_STAGE))
+	set -o pipefail; env STAGE=$(CLOCK_STAGE) CORNER=$(CLOCK_CORNER) $(if $(CLOCK_WINDOW),CLOCK_WINDOW="$(CLOCK_WINDOW)") \
+	    $(CHECK_STA) tests/clock_tree.tcl | tee $(CHECK_LOGS)/clock_$(CLOCK_STAGE)_$(CLOCK_CORNER).log

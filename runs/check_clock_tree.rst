@@ -1,0 +1,83 @@
+==================================
+Check: clock insertion and skew
+==================================
+
+The check loads the same flat session as the flat timing check, at the
+slow corner with propagated clocks, and measures the rising clock edge at
+every register and macro clock pin of both levels (16,118 sinks). A sink's
+insertion delay is taken midway between its early and late arrival, so the
+5% derates do not count as skew. Every sink must lie between 4.4 and
+5.1 ns, the spread over all sinks must be at most 0.7 ns, and each
+accumulator macro's clock pin must arrive no later than the registers that
+capture its read data. Those registers are found by following every
+``A_DOUT`` pin to the first register input, through buffers and delay cells.
+
+The check is run by ``make check-clock`` (``CLOCK_STAGE``, 4_cts by
+default). It fails with a plain message when a level has no tree yet, and
+``CLOCK_WINDOW="LOW HIGH"`` can narrow the window but not widen it.
+
+1. Results
+==========
+
+The 4_cts databases of both levels were measured. The partitions' sinks
+arrive about 1.5 ns after the top's, so both the window and the skew are
+missed.
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.653 max 6.683 mean 6.143 ns, skew 2.030 ns
+   clock_tree:   top        3194 sinks, 4.653 to 4.942 ns
+   clock_tree:   u_part0    3231 sinks, 6.213 to 6.653 ns
+   clock_tree:   u_part3    3231 sinks, 6.243 to 6.683 ns
+   clock_tree:   u_part0/u_accum.g_macro[0].u_sram.u_macro     clock 6.220 ns, read registers from 6.373 ns (64)
+   clock_tree: FAIL 4_cts slow: insertion delay 4.653 to 6.683 ns is outside 4.40 to 5.10 ns, skew 2.030 ns is over 0.70 ns
+
+The table gives the figures against the specification's limits.
+
+.. table:: Clock tree at 4_cts, slow corner
+
+   ==============================  ===============  ==============
+   Figure                          Limit            4_cts
+   ==============================  ===============  ==============
+   Insertion delay, top sinks      4.4 to 5.1 ns    4.653 to 4.942
+   Insertion delay, partitions     4.4 to 5.1 ns    6.200 to 6.683
+   Skew over all sinks             0.7 ns           2.030
+   Accumulator macro before reads  0 ns or more     0.148 to 0.156
+   ==============================  ===============  ==============
+
+Each partition's own tree spans 0.44 ns and clocks its 12 accumulator
+macros 0.15 ns ahead of their read registers. The excess lies in the
+partition's insertion: the top taps each partition at about 4.5 ns, and
+the partition adds 2.3 ns, 1.4 ns of it in a string of delay buffers at its
+root (see the run record of the flat timing check). The top's 4_cts
+database is older than the partition's, so the two trees were not built
+against each other's latency.
+
+2. Seen to fail
+===============
+
+On the placed databases, before the trees exist, the check stops:
+
+.. code-block:: text
+
+   make check-clock CLOCK_STAGE=3_place
+   clock_tree: FAIL the 3_place databases have no clock tree: the clock port nets drive
+       805, 329, 329, 329, 329 cells (top, u_part0 to u_part3). Run on 4_cts or a later stage.
+
+A window wider than the specification's is refused:
+
+.. code-block:: text
+
+   make check-clock CLOCK_STAGE=3_place CLOCK_WINDOW="4.0 5.0"
+   clock_tree: FAIL CLOCK_WINDOW 4.0 to 5.0 ns is not inside 4.4 to 5.1 ns
+
+The measurement itself was first run on the placed databases with the
+clocks forced to propagate, through a scratch copy of the script. It
+reported 30.3 to 57.3 ns with 27.1 ns of skew, and failed as expected.
+
+3. Not checked
+==============
+
+Only the slow corner is measured by default (``CLOCK_CORNER=fast`` runs the
+other). Parasitics are estimated from placement until the levels are
+routed.

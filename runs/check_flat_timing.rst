@@ -1,0 +1,112 @@
+=========================
+Check: flat timing
+=========================
+
+OpenSTA times the top with all four partition instances linked as the
+partition's own netlist, never its Liberty view, so every path through a
+partition pin is timed cell by cell. Each session loads one corner: the
+kit's slow or fast cell and SRAM Liberty, the top's ``func`` SDC with its
+5% derates, the top's parasitics, and the partition's parasitics read once
+for each instance (``read_spef -path u_partN``). The clocks are propagated
+once both levels have a tree.
+
+No level is routed yet, so the netlists are written from the databases and
+the parasitics are estimated from placement by ``write_views.tcl``. Every
+figure below is therefore an estimate. Where the flow has written a
+level's own extraction (``build/LEVEL/STAGE_CORNER.spef``), that file is
+read instead.
+
+Each partition port is then compared with the partition's budget, read
+from its own SDC (inputs at 5.83 ns, ``scan_en`` at 4.15 ns, outputs needing
+5.0 ns, all minimum delays 0), against the mean clock arrival at that
+instance's registers. An input is judged where it enters the partition's
+first cell, and an output by what the top spends after the pin.
+
+The check is run by ``make check-flat`` (``CHECK_STAGE``, 3_place by
+default). It fails on a missing file, a net with loads and no parasitics, a
+negative WNS, a port worse than its budget, or a port left untimed.
+
+1. Results
+==========
+
+The table gives the figures from both stages that exist. The 3_place
+databases have no clock tree, so their clocks are ideal and their budget
+reference is the clock edge.
+
+.. table:: Flat timing, parasitics estimated from placement
+
+   ========  ======  =========  ==========  ========  ==========  ===============
+   Stage     Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS    Ports over
+                     (ns)       (ns)        (ns)      (ns)        budget
+   ========  ======  =========  ==========  ========  ==========  ===============
+   3_place   slow    -0.348     -38.79      -0.631    -239.20     0 of 2,848
+   3_place   fast    +1.916     0.00        -0.418    -136.72     0 of 2,848
+   4_cts     slow    -1.404     -88.94      -1.397    -390.66     604 of 2,848
+   4_cts     fast    +1.211     0.00        -0.591    -187.39     604 of 2,848
+   ========  ======  =========  ==========  ========  ==========  ===============
+
+At 3_place the worst setup path is the partition's accumulate loop
+(``u_accum.take_acc`` to ``u_accum.acc_word[96]``), and the worst hold path
+ends at the phase table's inputs, which are not repaired before the tree.
+
+2. Partition clock latency at 4_cts
+===================================
+
+At 4_cts the partitions' registers are clocked about 1.8 ns after the
+top's. The top taps each partition at about 4.5 ns, and the partition's own
+tree adds 2.3 ns, of which 1.4 ns are thirteen ``delaybuf_*_core_clk``
+buffers:
+
+.. code-block:: text
+
+   mean clock arrival at the partitions' registers (ns): u_part0 6.467 u_part1 6.490 u_part2 6.453 u_part3 6.497
+     4.462 ^ clock_tap_u_part3/X (sg13g2_buf_8)
+     4.629 ^ u_part3/delaybuf_75_core_clk/X (sg13g2_buf_16)
+     5.969 ^ u_part3/clkbuf_regs_0_core_clk/X (sg13g2_buf_16)
+     6.758 ^ u_part3/sample_data[61]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    -1.397   slack (VIOLATED)
+
+Every one of the 604 ports over budget is an input's minimum delay: the
+top's registers launch 1.6 ns ahead of the partition's mean, against a
+budget of 0. The setup misses are all on top ports. In the flat session
+the top SDC's ``at_mean_arrival`` takes its reference near the flat mean of
+6.5 ns, which the partitions' registers dominate, while the top's own
+registers sit at 4.65 to 4.94 ns. Register to register, setup passes by
+0.011 ns at the slow corner.
+
+The top's 4_cts database (15:44) is older than the partition's (15:58), so
+the top's tree may have been built for an earlier partition latency.
+
+3. Seen to fail
+===============
+
+A copy of the partition's SDC with an input budget of 2.0 ns, named by
+``PART_SDC``, lists the ports that the tighter budget no longer covers:
+
+.. code-block:: text
+
+   sed 's/^set input_arrival   5.83/set input_arrival   2.00/' flow/sdc/corr_part_func.sdc \
+       > build/checks/flat_bad/corr_part_func.sdc
+   env STAGE=3_place CORNER=slow PART_SDC=build/checks/flat_bad/corr_part_func.sdc \
+       sta -no_init -exit tests/flat_timing.tcl
+
+   flat_timing: budget slow   2848 port checks, 46 worse than budget, 0 untimed
+   flat_timing:   u_part1/rst_n                  max flat   2.631 budget   2.000 margin  -0.631
+
+A stage without views fails at once:
+
+.. code-block:: text
+
+   flat_timing: FAIL build/checks/views/corr_part_4_cts.v is missing or empty
+
+The top's hand-built clock trunk names each buffer and its output net
+alike, and OpenSTA then read the SPEF's internal nodes (``clock_trunk_0:0``)
+as pins and dropped them. The check stopped with ``FAIL 1185 driven nets
+have no parasitics``. ``write_views.tcl`` now renames such nets in its own
+session before it writes the netlist and the SPEF.
+
+4. Not checked
+==============
+
+Shift mode is not timed flat, and no extracted parasitics exist yet. The
+fast corner is held to the same budget figures as the slow one.
