@@ -1,0 +1,161 @@
+==========================
+Tororo-CORR verification
+==========================
+
+The top level ``tororo_corr`` is verified by one self-checking testbench,
+``tororo_tb``, against a transaction-level reference model, the class
+``tororo_model`` of package ``tororo_model_pkg``. Both follow *Tororo-CORR
+interface* and drive or observe the ports only. The design stands once, as
+``dut``, with its parameters as written, and the partition ``corr_part`` is
+tested in its four places by the same bench.
+
+1. Reference model
+==================
+
+The model is called at every rising edge with the reset level, the input
+beat and the output handshake of that edge. It holds what the interface
+defines: the registers, the four phase table slots of each partition, the
+offsets, the predictor, the 512 words of each partition, the six status
+counters and the waiting requests. It is untimed except where the interface
+gives cycles (the 520-cycle blanking after reset, the end of blanking at a
+dump's last transfer, the 4-cycle minimum before a packet and the start
+limits of section 6).
+
+A dump request copies every word and clears it, because the request header
+ends any sample frame and every block after it is blanked up to the last
+transfer. The phasor table is computed from ``PHASOR_BITS``, which is an
+option of the model (7, as the interface states).
+
+2. Checks
+=========
+
+The checks in the following table are made in every cycle of every run.
+
+.. table:: Checks of the testbench
+
+   =====================  ====================================================
+   Check                  Rule
+   =====================  ====================================================
+   Dump beats             Each transferred beat against the model, data and
+                          ``out_last``; 6,144 beats, and 6,144 cycles when
+                          ``out_ready`` stays high
+   Status packets         Type, tag and zero bits exact; each counter, and
+                          ``ENABLE``, ``SLOT`` and ``READY``, within its values
+                          between the request and the first beat
+   Packet order           Packet kind against the waiting requests and the
+                          order rules of section 6 of the interface
+   Packet start           No earlier than 4 cycles after the request; a status
+                          packet within 32 cycles and a dump within 48 cycles
+                          with the output idle
+   Handshake              ``out_valid``, ``out_last`` and ``out_data`` held
+                          until the transfer
+   Reset                  ``out_valid`` low from the fifth edge of a reset, and
+                          after it until a packet is due
+   Watchdog               Every run has a cycle limit, and every wait for the
+                          output has its own
+   =====================  ====================================================
+
+A status packet may take its counters in any cycle between its request and
+its first beat, so each field is checked against that window. Where a run
+needs exact counts it sends the request with the input quiet, and the window
+closes to one value. Idle cycles carry random data with a random
+``in_frame``, and beats during reset are random, so that both are seen to be
+ignored. Header bits that the interface marks as unused are random.
+
+3. Runs
+=======
+
+Each run is named by its plusargs, and the sign-off command adds the clock
+period. The runs, their cycles and what each covers are listed below. The
+last column names the finding of the plan review, or the case of the
+requirements, that the run answers.
+
+.. table:: Runs of the testbench
+
+   ======================  =======  ============================================  ==============
+   Run                     Cycles   Stimulus                                      Covers
+   ======================  =======  ============================================  ==============
+   ``+test=workload``      8,900    Two back-to-back frames of two blocks with    Throughput,
+                                    random data, a running predictor, random      power activity,
+                                    offsets and shift; status before and after;   R7
+                                    a dump at full ``out_ready``. Prints
+                                    ``samples_per_cycle`` and ``dump_cycles``.
+   ``+test=gate_edges``    12,500   Offsets that put the bin edge at every        R1, segment
+                                    position t1 to t7 and in every order in       rule
+                                    adjacent pairs, including t3, t5, t6 then
+                                    t1, and t7 then t2; faster predictors with
+                                    two and more bin changes in a run; a steady
+                                    phase one step from a bin edge for every
+                                    offset, so that every offset bit counts
+   ``+test=frames``        22,600   Frames cut in the first run (the case of a    R5
+                                    last sample at pair 0 directly before a new
+                                    header), in gaps, by configuration packets;
+                                    every shift 0 to 15 and every slot, with
+                                    large samples for the requantizer limits;
+                                    frames of 3 beats with a bin change, and
+                                    frames cut in low and high pairs that fill
+                                    both write queue entries
+   ``+test=stalls``        29,400   A dump with ``out_ready`` dropped at every    R3, R7
+                                    beat offset 0 to 11 with lengths 1 to 20,
+                                    then random stalls of 1 to 7; sample frames
+                                    through both dumps, with the last transfer
+                                    in the cycle of a block start and one cycle
+                                    before it; a third dump of what followed
+   ``+test=order``         16,000   Every row of the order table of section 6,    Order rules
+                                    stray beats and unknown headers, bad
+                                    writes, a held dump that carries only
+                                    cleared words, gaps inside runs
+   ``+test=reset``         15,300   Resets during traffic, a dump and a status    R2, reset
+   (seeds 1 and 2)                  packet; accesses in the first cycle after     cases
+                                    reset; a 4-cycle reset with samples and
+                                    queued writes in flight; blocks at 519 and
+                                    520 cycles after reset
+   ``+test=saturate``      200,500  Frames of one run of pair 0 that drive all    Sum limits
+                                    eight sums of every partition past their
+                                    24-bit limit, of both signs, then back
+   ``+test=random``        10,000   Random traffic, configuration, requests,      Everything
+   (seeds 1 to 4)                   bursts of short frames and stalls, with
+                                    traffic through the final dump
+   ======================  =======  ============================================  ==============
+
+The twelve runs take about 4 s together on the RTL.
+
+The throughput figure counts the channel samples accumulated over the
+cycles from the first header to the last sample beat of the window. The run
+fails unless every beat of the window was accumulated, neither ``BLANKED``
+nor ``DROPPED`` grew, and the following dump matches the model.
+
+4. Readings of the interface
+============================
+
+Where the interface leaves a choice that a check depends on, the bench
+takes the reading below.
+
+.. table:: Readings used by the checks
+
+   ============================================  ===================================================
+   Point                                         Reading
+   ============================================  ===================================================
+   Dump request in the cycle of the last         Refused, as a block starting in that cycle is
+   transfer                                      blanked
+   Dump and status request both waiting          The status packet must go first when its request
+                                                 came before the dump request, or while the dump
+                                                 could not start for at least 8 more cycles;
+                                                 otherwise either order is accepted
+   ``READY`` in a status packet                  0 when the first beat comes less than 512 cycles
+                                                 after reset, 1 when the request comes 530 or
+                                                 more cycles after it
+   Segment rule in a blanked block               Nothing is dropped or counted in ``DROPPED``
+   Frame of no sample beats                      Treated as a short frame, with a cycle left free
+                                                 behind it
+   ============================================  ===================================================
+
+5. What is not covered
+======================
+
+The 32-bit counters never reach their limit of 2^32 - 1, so their upper bits
+are never set and their saturation is not simulated. The 24-bit sums reach
+their limits only in the words of pair 0, in the one long run. The scan inputs are held at 0.
+The 15-cycle bound from pin to accumulator write is checked by an assertion
+in ``part_accum``, which the bench cannot see. Other values of
+``PHASOR_BITS`` are not simulated.
