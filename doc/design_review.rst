@@ -24,27 +24,27 @@ The table lists every finding, with the fix now in the specification.
                    pair's final write-back, and that sample    (specification, section 4.2).               model); the 15-cycle assertion in
                    is lost. About one bin crossing in four                                                 ``part_accum`` in every run.
                    loses a sample.
-   R2    high      Configuration activates a slot while the    Sample blocks are blanked and counted, and  Bench run ``reset_traffic``.
+   R2    high      Configuration activates a slot while the    Sample blocks are blanked and counted, and  Bench runs ``reset`` (seeds 1 and 2).
                    512-cycle clear sweep still runs; sweep     dumps held, until every sweep is done and
                    and samples fight for the port.             a slot is active (interface, 4.5).
-   R3    high      A dump's blanking ends in the middle of a   Blanking ends only at a block boundary      Bench run ``dump_stalls``.
+   R3    high      A dump's blanking ends in the middle of a   Blanking ends only at a block boundary      Bench run ``stalls``.
                    block, and a lone sample lands on a word    after the dump's last transfer
                    already dumped and cleared.                 (interface, 4.5).
    R4    high      At 1,700 x 950 um the partition misses 53%  Outline from the scan-flop area of the      Floorplan check in CI; utilization of the
                    utilization once scan flops are counted.    first synthesis (specification, 7.1).       routed partition (open until routed).
-   R5    medium    A frame cut short in pair 0's run and a     Every segment start takes the newest        Bench run ``truncated``.
+   R5    medium    A frame cut short in pair 0's run and a     Every segment start takes the newest        Bench run ``frames``.
                    new frame at once: the read misses the      pending sum of its address
                    old run's pending write-backs.              (specification, 4.2).
-   R6    medium    Clock gates enabled only by write strobes   Every clock gate's enable includes the      Four-state simulation after reset (open);
-                   keep gated registers out of reset.          reset term.                                 bench run ``reset_min``.
+   R6    medium    Clock gates enabled only by write strobes   Every clock gate's enable includes the      Four-state simulation after reset
+                   keep gated registers out of reset.          reset term.                                 (tests/fourstate); bench runs ``reset``.
    R7    medium    One skid buffer in the merge cannot keep    Two 768-bit stages; the next address is     Bench runs ``workload`` (FIGURE
-                   12 cycles per address and hold a stall.     requested only when the capture stage will  dump_cycles) and ``dump_stalls``.
+                   12 cycles per address and hold a stall.     requested only when the capture stage will  dump_cycles) and ``stalls``.
                                                                be free (specification, section 5).
    R8    medium    Top chains threading several partitions     32 top chains each thread one partition     Floorplan and scan check in CI; scan shift
-                   exceed 500 flops.                           chain; 34 top chains in all.                simulation (open).
+                   exceed 500 flops.                           chain; 34 top chains in all.                simulation (tests/scan_shift).
    R9    medium    Accumulator macro inputs need up to         Hold repair at both corners, delay cells    Sign-off timing of the routed partition
                    1.05 ns of hold at the slow corner.         counted in the outline.                     (open).
-   S1    high      After a truncated frame, the read for the   The accumulate stage is compared and        Bench run ``truncated``.
+   S1    high      After a truncated frame, the read for the   The accumulate stage is compared and        Bench run ``frames``.
                    next frame's first run misses the sum       forwarded too, and a running sum that is
                    still in the accumulate stage; that sample  replaced before it was written is queued
                    is lost, and its write may be dropped.      (specification, 4.2).
@@ -52,7 +52,7 @@ The table lists every finding, with the fix now in the specification.
                    so port timing can pass against matched     budgets carry the 0.7 ns mismatch           skew check across both levels (open).
                    trees and fail against neighbours at        (specification, 8.1).
                    5.1 ns.
-   S3    medium    Dump and status requests during a dump had  Status packets leave only between dumps,    Bench run ``ordering``.
+   S3    medium    Dump and status requests during a dump had  Status packets leave only between dumps,    Bench run ``order``.
                    no defined outcome.                         one request may wait; dump requests during
                                                                a dump are refused and counted
                                                                (interface, section 6).
