@@ -160,9 +160,23 @@ module corr_ingest (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Assertions are judged only after four edges with reset low. A
+    // simulation may start from a random state, and the reset pipeline
+    // ahead of this register can show up to three random values first.
+    logic [2:0] reset_edges = 3'd0;
+    logic       reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!reset_west_n && reset_edges != 3'd4) begin
+            reset_edges <= reset_edges + 3'd1;
+        end
+    end
+
+    assign reset_seen = reset_edges == 3'd4;
+
     // A dump request ends the frame, so no block can be accumulated while
     // the dump is pending or in progress.
-    no_sample_in_dump: assert property (@(posedge clk) disable iff (!reset_west_n)
+    no_sample_in_dump: assert property (@(posedge clk) disable iff (!reset_west_n || !reset_seen)
         !(dump_busy && beat_sample && accumulate));
 
 endmodule

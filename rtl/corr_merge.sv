@@ -343,16 +343,30 @@ module corr_merge (
     // Assertions
     // ------------------------------------------------------------------------
 
-    capture_not_overwritten: assert property (@(posedge clk) disable iff (!reset_centre_n)
+    // Assertions are judged only after four edges with reset low. A
+    // simulation may start from a random state, and the reset pipeline
+    // ahead of this register can show up to three random values first.
+    logic [2:0] reset_edges = 3'd0;
+    logic       reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!reset_centre_n && reset_edges != 3'd4) begin
+            reset_edges <= reset_edges + 3'd1;
+        end
+    end
+
+    assign reset_seen = reset_edges == 3'd4;
+
+    capture_not_overwritten: assert property (@(posedge clk) disable iff (!reset_centre_n || !reset_seen)
         !(arrive && capture_full && !serial_take));
 
-    words_arrive_together: assert property (@(posedge clk) disable iff (!reset_centre_n)
+    words_arrive_together: assert property (@(posedge clk) disable iff (!reset_centre_n || !reset_seen)
         !(read_busy && dmp_valid != 4'b0000 && dmp_valid != 4'b1111));
 
-    read_only_when_idle: assert property (@(posedge clk) disable iff (!reset_centre_n)
+    read_only_when_idle: assert property (@(posedge clk) disable iff (!reset_centre_n || !reset_seen)
         !(read_issue && !all_idle));
 
-    credits_in_range: assert property (@(posedge clk) disable iff (!reset_centre_n)
+    credits_in_range: assert property (@(posedge clk) disable iff (!reset_centre_n || !reset_seen)
         credit_count <= CREDITS);
 
 endmodule

@@ -125,8 +125,22 @@ module corr_outport (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Assertions are judged only after four edges with reset low. A
+    // simulation may start from a random state, and the reset pipeline
+    // ahead of this register can show up to three random values first.
+    logic [2:0] reset_edges = 3'd0;
+    logic       reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!reset_east_n && reset_edges != 3'd4) begin
+            reset_edges <= reset_edges + 3'd1;
+        end
+    end
+
+    assign reset_seen = reset_edges == 3'd4;
+
     // The credits at the band centre must keep the buffer from overflowing
-    no_overflow: assert property (@(posedge clk) disable iff (!reset_east_n)
+    no_overflow: assert property (@(posedge clk) disable iff (!reset_east_n || !reset_seen)
         !(send_valid && fill == 3'(DEPTH) && !pop));
 
 endmodule

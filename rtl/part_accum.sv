@@ -506,20 +506,34 @@ module part_accum
         end
     end
 
+    // Assertions are judged only after four edges with reset low. A
+    // simulation may start from a random state, and the reset pipeline
+    // ahead of this register can show up to three random values first.
+    logic [2:0] reset_edges = 3'd0;
+    logic       reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n && reset_edges != 3'd4) begin
+            reset_edges <= reset_edges + 3'd1;
+        end
+    end
+
+    assign reset_seen = reset_edges == 3'd4;
+
     queue_never_overflows: assert property (
-        @(posedge clk) disable iff (!rst_n) !(push && !pop && tail_valid)
+        @(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && tail_valid)
     );
 
     register_write_in_time: assert property (
-        @(posedge clk) disable iff (!rst_n) !write_valid || write_age <= 3'd4
+        @(posedge clk) disable iff (!rst_n || !reset_seen) !write_valid || write_age <= 3'd4
     );
 
     head_write_in_time: assert property (
-        @(posedge clk) disable iff (!rst_n) !head_valid || head_age <= 3'd4
+        @(posedge clk) disable iff (!rst_n || !reset_seen) !head_valid || head_age <= 3'd4
     );
 
     tail_write_in_time: assert property (
-        @(posedge clk) disable iff (!rst_n) !tail_valid || tail_age <= 3'd4
+        @(posedge clk) disable iff (!rst_n || !reset_seen) !tail_valid || tail_age <= 3'd4
     );
 
 endmodule
