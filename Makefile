@@ -15,6 +15,14 @@ STAGE          := flow/scripts/stage.sh
 OPENROAD       := openroad -no_init -no_splash -exit
 CORNERS        := slow typ fast
 
+# Views of the partition's cells, for streaming and pictures
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PART_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(PART_MACROS:%=$(SRAM_DIR)/lef/%.lef)
+PART_CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
 # Inputs every OpenROAD stage of level $* reads
 COMMON          = designs/$*.json flow/$*/settings.tcl flow/scripts/load.tcl
 SOURCES         = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json)
@@ -23,7 +31,7 @@ SDC             = $$(ls flow/sdc/$*_*.sdc)
 .SECONDARY:
 
 .PHONY: FORCE synth-part floorplan-part gplace-part place-part part-abstract \
-        check-part early-part ci
+        cts-part route-part final-part part-views signoff-part check-part early-part ci
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -67,6 +75,47 @@ build/%/3_place.png: build/%/3_place.odb FORCE
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+build/%/4_1_cts.odb: build/%/3_place.odb FORCE
+	@$(STAGE) $@ build/$*/logs/4_1_cts.log \
+	    build/$*/3_place.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/cts.tcl
+
+build/%/4_cts.odb: build/%/4_1_cts.odb FORCE
+	@$(STAGE) $@ build/$*/logs/4_cts.log \
+	    build/$*/4_1_cts.odb $(COMMON) flow/scripts/repair.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/repair.tcl
+
+build/%/5_1_route.odb: build/%/4_cts.odb FORCE
+	@$(STAGE) $@ build/$*/logs/5_1_route.log \
+	    build/$*/4_cts.odb $(COMMON) flow/scripts/route.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/route.tcl
+
+build/%/5_1_route_slow.spef: build/%/5_1_route.odb FORCE
+	@$(STAGE) $@ build/$*/logs/5_1_extract.log \
+	    build/$*/5_1_route.odb $(COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$* STAGE=5_1_route $(OPENROAD) flow/scripts/extract.tcl
+
+build/%/5_route.odb: build/%/5_1_route.odb build/%/5_1_route_slow.spef FORCE
+	@$(STAGE) $@ build/$*/logs/5_route.log \
+	    build/$*/5_1_route.odb build/$*/5_1_route_slow.spef build/$*/5_1_route_fast.spef \
+	    $(COMMON) flow/scripts/eco.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/eco.tcl
+
+build/%/6_final.odb: build/%/5_route.odb FORCE
+	@$(STAGE) $@ build/$*/logs/6_final.log \
+	    build/$*/5_route.odb $(COMMON) flow/scripts/finish.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/finish.tcl
+
+build/%/6_final.gds: build/%/6_final.odb FORCE
+	@$(STAGE) $@ build/$*/logs/6_final_gds.log \
+	    build/$*/6_final.odb build/$*/6_final.def flow/scripts/stream.py \
+	    -- $(PYTHON_EXE) flow/scripts/stream.py build/$*/6_final.def $@ $* $(PART_CELL_LEFS) $(PART_CELL_GDS)
+
+build/%/6_final.png: build/%/6_final.odb FORCE
+	@$(STAGE) $@ build/$*/logs/6_final_png.log \
+	    build/$*/6_final.odb build/$*/6_final.def flow/scripts/picture.py \
+	    -- $(PYTHON_EXE) flow/scripts/picture.py build/$*/6_final.def $@ $(PART_CELL_LEFS)
+
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
@@ -78,14 +127,31 @@ gplace-part: build/$(PART)/3_1_gplace.odb
 
 place-part: build/$(PART)/3_place.odb build/$(PART)/3_place.png
 
-# One OpenROAD session a corner; the slow one also writes the LEF.
-part-abstract: build/$(PART)/3_place.odb
+cts-part: build/$(PART)/4_cts.odb
+
+route-part: build/$(PART)/5_route.odb
+
+final-part: build/$(PART)/6_final.gds build/$(PART)/6_final.png
+
+# The top reads these views. They come from the routed partition with its
+# tree and extracted parasitics; CI, which stops at placement, writes them
+# from the placed one (PART_VIEW_STAGE=3_place). One OpenROAD session a
+# corner, and the slow one also writes the LEF.
+PART_VIEW_STAGE ?= 6_final
+PART_VIEW_SPEF   = $(if $(filter 6_final,$(PART_VIEW_STAGE)),build/$(PART)/6_final_$$corner.spef)
+
+part-views: build/$(PART)/$(PART_VIEW_STAGE).odb
 	@for corner in $(CORNERS); do \
 	    $(STAGE) build/$(PART)/$(PART)_$$corner.lib build/$(PART)/logs/abstract_$$corner.log \
-	        build/$(PART)/3_place.odb designs/$(PART).json flow/$(PART)/settings.tcl \
+	        build/$(PART)/$(PART_VIEW_STAGE).odb $(PART_VIEW_SPEF) designs/$(PART).json flow/$(PART)/settings.tcl \
 	        flow/scripts/load.tcl flow/scripts/abstract.tcl flow/sdc/$(PART)_*.sdc \
-	        -- env DESIGN=$(PART) CORNER=$$corner STAGE=3_place $(OPENROAD) flow/scripts/abstract.tcl; \
+	        -- env DESIGN=$(PART) CORNER=$$corner STAGE=$(PART_VIEW_STAGE) $(OPENROAD) flow/scripts/abstract.tcl; \
 	done
+
+part-abstract: part-views
+
+signoff-part: build/$(PART)/6_final.gds
+	signoff run signoff/$(PART).toml --out build/signoff/$(PART)
 
 check-part: build/$(PART)/3_place.odb
 	env DESIGN=$(PART) DATABASE=build/$(PART)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
@@ -102,8 +168,11 @@ include flow/$(TOP).mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_top
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
+	$(MAKE) check-fourstate
 	$(MAKE) place-part
 	$(MAKE) early-part
+	$(MAKE) part-views PART_VIEW_STAGE=3_place
 	$(MAKE) early-top
 	$(MAKE) check-part
+include flow/checks.mk

@@ -5,19 +5,35 @@
 # Included by the root Makefile, which gives STAGE, OPENROAD, TOP, PART and
 # the stage rules that every level shares. The rules here are the top's own:
 # the partitions' views as inputs, chains threaded through the partitions'
-# chains, and setup repair at placement.
+# chains, the clock trunk, routing and the assembled GDS.
 
 TOP_EARLY      ?= build/$(TOP)/3_place.odb
-PART_VIEWS     := build/$(PART)/$(PART).lef build/$(PART)/$(PART)_slow.lib
+PART_VIEWS     := build/$(PART)/$(PART).lef $(foreach corner,$(CORNERS),build/$(PART)/$(PART)_$(corner).lib)
+PART_GDS       := build/$(PART)/6_final.gds
 TOP_COMMON     := designs/$(TOP).json flow/$(TOP)/settings.tcl flow/scripts/load.tcl
 TOP_SDC        := flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc
+TOP_SIGNOFF    := build/signoff/$(TOP)_full
+KIT_LEFS        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-.PHONY: floorplan-top place-top check-top
+.PHONY: synth-top floorplan-top place-top check-top early-top cts-top route-top \
+        final-top signoff-top
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# The top reads whatever views the partition's own flow last wrote, and the
+# stage stamps follow their content. The partition's stages run from here
+# only when a view is missing, so that no top target rebuilds them while
+# they are being worked on.
+$(PART_VIEWS) &:
+	$(MAKE) part-abstract
 
 # ----------------------------------------------------------------------------
 # Stages that differ from the shared rules
 # ----------------------------------------------------------------------------
-build/$(TOP)/2_1_floorplan.odb: build/$(TOP)/1_synth.v part-abstract FORCE
+build/$(TOP)/2_1_floorplan.odb: build/$(TOP)/1_synth.v $(PART_VIEWS) FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/2_1_floorplan.log \
 	    build/$(TOP)/1_synth.v $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
 	    flow/scripts/floorplan.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl \
@@ -40,9 +56,52 @@ build/$(TOP)/3_place.png: build/$(TOP)/3_place.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/3_place_png.log \
 	    build/$(TOP)/3_place.odb $(PART_VIEWS) flow/scripts/picture.py \
 	    -- $(PYTHON_EXE) flow/scripts/picture.py build/$(TOP)/3_place.def $@ \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(CURDIR)/build/$(PART)/$(PART).lef
+	    $(KIT_LEFS) $(CURDIR)/build/$(PART)/$(PART).lef
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+build/$(TOP)/4_1_cts.odb: build/$(TOP)/3_place.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/4_1_cts.log \
+	    build/$(TOP)/3_place.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
+	    flow/$(TOP)/cts.tcl flow/$(TOP)/clock_trunk.tcl flow/$(TOP)/clock_measure.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/cts.tcl
+
+build/$(TOP)/4_cts.odb: build/$(TOP)/4_1_cts.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/4_cts.log \
+	    build/$(TOP)/4_1_cts.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
+	    flow/$(TOP)/cts_repair.tcl flow/$(TOP)/clock_measure.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/cts_repair.tcl
+
+build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_1_grt.log \
+	    build/$(TOP)/4_cts.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
+	    flow/$(TOP)/global_route.tcl flow/$(TOP)/antenna_guard.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/global_route.tcl
+
+build/$(TOP)/5_2_route.odb: build/$(TOP)/5_1_grt.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_2_route.log \
+	    build/$(TOP)/5_1_grt.odb $(PART_VIEWS) $(TOP_COMMON) flow/$(TOP)/detail_route.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/detail_route.tcl
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_2_route.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/6_final.log \
+	    build/$(TOP)/5_2_route.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/final.tcl
+
+build/$(TOP)/6_final.gds: build/$(TOP)/6_final.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/6_final_gds.log \
+	    build/$(TOP)/6_final.odb $(PART_VIEWS) $(PART_GDS) flow/$(TOP)/gds.py \
+	    -- $(PYTHON_EXE) flow/$(TOP)/gds.py build/$(TOP)/6_final.def $@ \
+	    $(PART_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+
+build/$(TOP)/6_final.png: build/$(TOP)/6_final.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/6_final_png.log \
+	    build/$(TOP)/6_final.odb $(PART_VIEWS) flow/scripts/picture.py \
+	    -- $(PYTHON_EXE) flow/scripts/picture.py build/$(TOP)/6_final.def $@ \
+	    $(KIT_LEFS) $(CURDIR)/build/$(PART)/$(PART).lef
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -53,6 +112,12 @@ floorplan-top: build/$(TOP)/2_3_pdn.odb
 
 place-top: build/$(TOP)/3_place.odb build/$(TOP)/3_place.png
 
+cts-top: build/$(TOP)/4_cts.odb
+
+route-top: build/$(TOP)/5_2_route.odb
+
+final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
+
 check-top: build/$(TOP)/3_place.odb
 	$(OPENROAD) tests/check_floorplan_top.tcl
 
@@ -60,3 +125,7 @@ check-top: build/$(TOP)/3_place.odb
 # judges the netlist where the top is not placed.
 early-top: $(TOP_EARLY)
 	signoff run signoff/$(TOP).toml --early $(TOP_EARLY) --out build/signoff/$(TOP).early
+
+# A whole run takes about an hour, most of it in drc.
+signoff-top: build/$(TOP)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF)

@@ -60,7 +60,70 @@ the planned 1,020 um, because the cells take about 410,000 um2 with scan
 where the plan counted about 370,000 um2 before buffers, and the tie cells
 come on top. The outline follows the synthesis until the RTL is frozen.
 
-3. Not checked
+3. Outline for the die's aspect ratio
+=====================================
+
+With the partition at 1,667 by 1,183 um the top die came out 3,413 by
+2,593 um, 1.32:1, where the requirements ask for a rectangle of about
+1.6:1. The partition is now widened at the same core area, so the die,
+two partitions across with the 38.4 um channel and 20.16 um edge margins,
+and two high with the band of about 184 um, comes to 1.58:1. The width w
+solves 2w^2 + kw - 2RA = 0 for the ratio R and the core area A, with k
+from the top's margins, channel and band. The floorplan stage prints the
+derivation.
+
+.. code-block:: text
+
+   core at 53%                                   1956029 um2
+   top overhead across                             97.92 um
+   top overhead up                                239.44 um
+   core width for a 1.58:1 die                   1829.49 um
+   bottom macro row and neck                     1657.31 um
+   core                                          1829.76 x 1069.74 um
+   die                                           1839.36 x 1077.30 um
+   top die, estimate                             3757.44 x 2378.92 um, 1.579:1
+
+The accumulators stay flush with the core's corners and the phase table
+against the bottom accumulator, so the extra 172 um goes into the gap of
+the top row and into the neck.
+
+The table compares the two outlines.
+
+.. table:: Partition outline
+
+   ===================================  ======================  ======================
+   Figure                               Height-grown outline    Widened outline
+   ===================================  ======================  ======================
+   Partition die (um)                   1,667.04 x 1,190.70     1,839.36 x 1,077.30
+   Core area (um2)                      1,960,984               1,957,367
+   Top die, estimate (um)               3,412.80 x 2,593.08     3,757.44 x 2,378.92
+   Top die ratio                        1.32:1                  1.58:1
+   Gap between top accumulators (um)    87.8                    260.8
+   Neck east of the phase table (um)    169.8                   342.1
+   Pin span (um)                        150                     300
+   ===================================  ======================  ======================
+
+4. Pin span
+===========
+
+The first global route of the widened partition, with the pins still in
+150 um, overflowed in the neck alone (1,788 gcell overflows, 1,044 of them
+on Metal4, all within x 1,500 to 1,900 um and y 0 to 200 um). The 358
+signals leave the bottom edge upright on Metal2 and Metal4, and with
+Metal2 derated to 35% for pin access a 150 um span offers only about 360
+upright tracks. The pins now spread over 300 um, and the same global route
+had no overflow and took 11 s instead of 4.5 min.
+
+.. code-block:: text
+
+   Pins in 150 um:  Total   1029540   250072   24.29%   16 / 15 / 1788
+   Pins in 300 um:  Total   1029846   230418   22.37%    0 /  0 /    0
+
+The placed worst setup slack at the slow corner is -0.42 ns (TNS
+-15.8 ns), on the accumulate loop, with the functional SDC holding
+``scan_en`` at 0.
+
+5. Not checked
 ==============
 
 The hold allowance is the plan's estimate of 250 inputs, not a count from

@@ -51,8 +51,7 @@ reason = "flops become scan flops after floorplanning and are stitched after glo
 # ----------------------------------------------------------------------------
 # The stream and readout budgets are the specification's. The reset and the
 # scan chains come from registers beside the block, like the stream. The
-# scan enable must also reach the partitions' own pins by their budget, so
-# it arrives early.
+# scan enable is held by case analysis in both modes and has no budget.
 [[timing.port]]
 name      = "*"
 driver    = "sg13g2_buf_4"
@@ -62,11 +61,6 @@ load_ff   = 10
 name      = ["rst_n", "scan_in"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
-
-[[timing.port]]
-name      = ["scan_en"]
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = ["scan_out"]

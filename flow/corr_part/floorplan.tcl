@@ -69,11 +69,26 @@ set scan_area   [expr {$cell_area + $scan_extra}]
 set cell_budget [expr {$scan_area * (1.0 + $buffer_allowance) + $hold_area}]
 set core_area   [expr {($cell_budget + $macro_area) / $target_utilization}]
 
-# The bottom row (accumulator, phase table) and the pin neck set the width.
-set core_width  [snap_up [expr {$accumulator_width + $phase_width + $macro_halo + $neck_width}] $site_width]
+# The top die is two partitions across with the channel and its edge
+# margins, and two partitions high with the band and its margins. The core
+# width w that makes that die R:1 at the core area A solves
+#   2 w^2 + k w - 2 R A = 0,  k = 4 mx + 2 e + c - R (4 my + b + 2 e)
+# with mx and my the partition's core margins, e the top's edge margin, c
+# its channel and b its band.
+set overhead_x   [expr {4 * $core_margin_x + 2 * $top_edge_margin + $top_channel}]
+set overhead_y   [expr {4 * $core_margin_y + 2 * $top_edge_margin + $top_band}]
+set k            [expr {$overhead_x - $die_ratio * $overhead_y}]
+set aspect_width [expr {(-$k + sqrt($k * $k + 16.0 * $die_ratio * $core_area)) / 4.0}]
+
+# The bottom row (accumulator, phase table) and the pin neck set the least
+# width.
+set row_width   [expr {$accumulator_width + $phase_width + $macro_halo + $neck_width}]
+set core_width  [snap_up [expr {max($aspect_width, $row_width)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set top_width   [expr {2 * $die_width + 2 * $top_edge_margin + $top_channel}]
+set top_height  [expr {2 * $die_height + 2 * $top_edge_margin + $top_band}]
 
 puts "Outline of $design"
 puts [format "  %-40s %12d"          "flops (all become scan flops)"  $flops]
@@ -83,8 +98,14 @@ puts [format "  %-40s %12.0f um2"    "clock, repair allowance"        [expr {$sc
 puts [format "  %-40s %12.0f um2"    "hold cells at macro inputs"     $hold_area]
 puts [format "  %-40s %12.0f um2"    "macros"                         $macro_area]
 puts [format "  %-40s %12.0f um2"    "core at [expr {round($target_utilization * 100)}]%" $core_area]
+puts [format "  %-40s %12.2f um"     "top overhead across"            $overhead_x]
+puts [format "  %-40s %12.2f um"     "top overhead up"                $overhead_y]
+puts [format "  %-40s %12.2f um"     "core width for a $die_ratio:1 die" $aspect_width]
+puts [format "  %-40s %12.2f um"     "bottom macro row and neck"      $row_width]
 puts [format "  %-40s %12.2f x %.2f um" "core"                        $core_width $core_height]
 puts [format "  %-40s %12.2f x %.2f um" "die"                         $die_width $die_height]
+puts [format "  %-40s %12.2f x %.2f um, %.3f:1" "top die, estimate"   $top_width $top_height \
+    [expr {$top_width / $top_height}]]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -97,7 +118,9 @@ initialize_floorplan -site CoreSite \
 # Pins of both macros lie on their lower edge in R0. The top row keeps R0 so
 # the pins face down into the logic band, the bottom row is mirrored (MX) so
 # they face up. Corners sit on the site grid in x and the Metal5 track grid
-# in y.
+# in y. The accumulators lie flush with the core's corners and the phase
+# table against the bottom one, so width beyond the bottom row goes into the
+# gap of the top row and into the neck.
 set core        [$block getCoreArea]
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]

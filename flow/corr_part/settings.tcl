@@ -29,11 +29,22 @@ set hold_inputs         250
 set hold_cells_per_input 3
 set hold_cell           sg13g2_dlygate4sd3_1
 
+# The top die, two partitions across and two high, should come to about
+# 1.6:1. The top's edge margin, channel and band (with the partitions'
+# halos) enter the partition's width.
+set die_ratio           1.58
+set top_edge_margin     20.16
+set top_channel         38.40
+set top_band            184.0
+
 set core_margin_x       4.80
 set core_margin_y       3.78
 set macro_halo          10.0
 set neck_width          160.0
-set pin_span            150.0
+# All 358 signals leave the neck upright on Metal2 and Metal4. Over 150 um
+# those tracks overflowed at global route, so the pins take 300 um of the
+# neck's width.
+set pin_span            300.0
 
 set signal_layers       {Metal2 Metal5}
 set supply_top_layer    TopMetal1
@@ -55,3 +66,49 @@ set scan_twins {
 # ----------------------------------------------------------------------------
 set place_density       0.62
 set timing_driven       1
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
+# takes at most 8 sinks and the trunk gets a buffer every 100 um.
+set max_fanout          8
+set cts_args [list \
+    -sink_clustering_enable \
+    -sink_clustering_size           $max_fanout \
+    -sink_clustering_max_diameter   60 \
+    -macro_clustering_size          $max_fanout \
+    -distance_between_buffers       100 \
+    -buf_list                       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -repair_clock_nets]
+set modes               {func shift}
+set repair_corners      {slow fast}
+set setup_margin        0.0
+set hold_margin         0.08
+set route_hold_margin   0.12
+set eco_setup_margin    0.05
+set eco_hold_margin     0.05
+# Macro clock pins arrive this far ahead of the flops that capture their
+# read data (ns).
+set macro_clock_lead    0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global route capacity held back on each layer: Metal2 and Metal3 carry the
+# cells' pin access and slow detailed routing when crowded.
+set route_adjustments {
+    Metal2              0.65
+    Metal3              0.50
+    Metal4              0.15
+    Metal5              0.15
+}
+set route_thread_count  8
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Plain fill only: the decap cells break M1.b once placed after routing.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -92,3 +92,37 @@ proc read_mode {mode} {
     read_sdc flow/sdc/${design}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Capacitance is scaled to the spread
+# of its other rule sets, 1.12 at the slow corner and 0.88 at the fast one,
+# as sign-off does. Extraction drops the router's patches from the open
+# database, so a caller saves the database first.
+proc write_parasitics {stage} {
+    global out_dir platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/${stage}_typ.spef
+
+    set channel [open $out_dir/${stage}_typ.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set channel [open $out_dir/${stage}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+    }
+}
+
+proc read_parasitics {stage corners} {
+    global out_dir
+    foreach corner $corners {
+        set option {}
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        read_spef {*}$option $out_dir/${stage}_$corner.spef
+    }
+}

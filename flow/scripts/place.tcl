@@ -11,9 +11,15 @@ set_routing_layers -signal [join $signal_layers -]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Both modes hold scan_en by case analysis, and buffer_ports and
+# repair_design pass over a constant net. The enable's tree to every scan
+# flop and clock gate is built with the case lifted, and the SDC is read
+# again afterwards.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+read_mode func
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -28,6 +28,11 @@ if {$scan_shift} {
     # Shift mode: the enable holds every scan mux on its scan input and
     # every clock gate open.
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional mode: scan_en is static at 0 in operation, so its tree to
+    # every scan flop and clock gate is not held to the 8.33 ns period. The
+    # chains are timed in shift mode.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
 set die_width  [expr {2 * $edge_margin + 2 * $part_width + $channel_width}]
 set band_width [expr {$die_width - 2 * $edge_margin}]
 set band_need  [expr {$cell_area * (1.0 + $buffer_allowance) / $band_utilization / $band_width}]
-set band_height [expr {min($band_max, max($band_min, $band_need))}]
-set band_rows  [expr {int(ceil($band_height / $row_height))}]
+# The routes across the band's middle set its height, not its cells: the
+# four dump buses (768 bits) and the stream meet the partition necks there,
+# on the two horizontal signal layers. It takes the whole height allowed.
+set band_rows  [expr {int(floor($band_max / $row_height))}]
+if {$band_need > $band_rows * $row_height} {
+    error "outline: the band's cells need $band_need um, over $band_max"
+}
 
 # South partitions start on a row, the band starts on the first row above
 # them and their halo, and the north partitions sit on the band's halo.

@@ -8,9 +8,13 @@ read_mode func
 set_dont_use $dont_use
 
 set_routing_layers -signal [join $signal_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.3
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
-set placement_args [list -density $place_density]
+# Routability drives the placement too, because the middle of the band is
+# where the partitions' buses cross it.
+set placement_args [list -density $place_density -routability_driven]
 if {$timing_driven} {
     lappend placement_args -timing_driven
 }

@@ -24,12 +24,12 @@ set west_edge   [[[$block findInst u_part0] getBBox] xMax]
 set east_edge   [[[$block findInst u_part1] getBBox] xMin]
 set channel_mid [ord::dbu_to_microns [expr {($west_edge + $east_edge) / 2}]]
 set pair_width  [expr {2 * $strap_width + $strap_pair_spacing}]
-set pair_offset [expr {fmod($channel_mid - $pair_width / 2, $strap_pitch)}]
+set pair_offset [expr {fmod($channel_mid - $pair_width / 2, $band_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
-    -spacing $strap_pair_spacing -pitch $strap_pitch -offset $pair_offset
+    -spacing $strap_pair_spacing -pitch $band_strap_pitch -offset $pair_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width \
     -spacing $strap_pair_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -12,13 +12,18 @@ set_routing_layers -signal [join $signal_layers -]
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# scan_en is held by case analysis in both modes, and buffer_ports and
+# repair_design leave a constant net alone. It is released for the
+# electrical repair so that it gets its port buffer and fanout tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+read_mode func
+estimate_parasitics -placement
 
-# The scan enable reaches 3,200 scan inputs and the four partitions from
-# one pin, and repair_design builds that tree for fanout alone. The
-# partitions' own enable path leaves about 3 ns from the pin, so setup
-# repair follows at once.
+# Setup repair at once, because the port paths into the partitions' input
+# registers and from out_ready leave little of the period.
 repair_timing -setup
 
 # ----------------------------------------------------------------------------

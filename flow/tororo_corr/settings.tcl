@@ -49,7 +49,12 @@ set supply_top_layer    TopMetal2
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# TopMetal2 follows the chip's strap pitch. TopMetal1 feeds the band's
+# Metal1 rails through via stacks that block Metal3 and Metal5, the band's
+# only horizontal signal layers, so its pairs stand four chip pitches apart.
+# The Metal1 rails carry the band's current the 151 um to a pair.
 set strap_pitch         75.6
+set band_strap_pitch    302.4
 set strap_width         2.2
 set strap_pair_spacing  8.0
 set strap_offset        13.6
@@ -80,3 +85,56 @@ set chain_order {
 # ----------------------------------------------------------------------------
 set place_density       0.60
 set timing_driven       1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Insertion from clk to every flop and macro clock pin of both levels, slow
+# corner without derates, and the partition's latency by its timing view.
+set clock_window            {4.4 5.1}
+set clock_skew_limit        0.7
+set part_view_slow          build/corr_part/corr_part_slow.lib
+
+set clock_gate_cell         sg13g2_slgcp_1
+set clock_trunk_buffer      sg13g2_buf_16
+set clock_branch_buffer     sg13g2_buf_16
+set clock_tap_buffer        sg13g2_buf_8
+set clock_trunk_step        250.0
+set clock_tap_inset         12.0
+set clock_branch_levels     3
+
+# Balancing stages and their delay at the slow corner. The estimates are
+# kept above the real figure, so that each round falls short of its target
+# and the next one closes the rest.
+set clock_stage_cell        sg13g2_buf_2
+set clock_stage_delay       0.10
+set clock_common_cell       sg13g2_dlygate4sd3_1
+set clock_common_delay      0.75
+set clock_balance_rounds    4
+
+# The kit's fanout limit of 8 holds on clock nets too.
+set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer         sg13g2_buf_8
+set cts_library             sg13g2_stdcell_slow_1p08V_125C
+set cts_cluster_size        8
+set cts_cluster_diameter    60
+set cts_buffer_distance     100
+
+set hold_margin             0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Metal3 and Metal5 are the only horizontal signal layers along the band,
+# and about 800 nets cross it beside the necks, so they are barely derated.
+set route_adjustments {
+    Metal2              0.40
+    Metal3              0.05
+    Metal4              0.20
+    Metal5              0.05
+    TopMetal1           0.15
+}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      20
+set route_antenna_rounds 3
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

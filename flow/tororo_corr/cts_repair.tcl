@@ -1,0 +1,74 @@
+# ============================================================================
+# cts_repair.tcl    Timing repair after the clock tree of tororo_corr
+# ============================================================================
+
+source flow/scripts/load.tcl
+load_checkpoint 4_1_cts {slow fast}
+set ::clock_tree_built 1
+read_mode func
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+
+# ----------------------------------------------------------------------------
+# Functional mode, slow and fast corners
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# Functional mode holds scan_en at 0 and leaves the chains untimed, so
+# their hold paths are repaired with the shift constraints.
+read_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+read_mode func
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+source flow/tororo_corr/clock_measure.tcl
+nominal
+insertion_report $out_dir/4_cts_clock.rpt
+
+read_mode func
+estimate_parasitics -placement
+set report $out_dir/4_cts_timing.rpt
+set channel [open $report w]
+puts $channel "Functional mode"
+close $channel
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
+
+read_mode shift
+estimate_parasitics -placement
+set channel [open $report a]
+puts $channel "\nShift mode"
+close $channel
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+
+read_mode func
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+save_checkpoint 4_cts

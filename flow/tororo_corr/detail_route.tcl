@@ -1,0 +1,39 @@
+# ============================================================================
+# detail_route.tcl    Detailed route and antenna rounds of tororo_corr
+# ============================================================================
+
+source flow/scripts/load.tcl
+load_checkpoint 5_1_grt slow
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $out_dir/5_2_route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1]
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Each round reroutes only the nets that the new diodes touch.
+for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $out_dir/5_2_route_antennas.rpt]} {
+        break
+    }
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $out_dir/5_2_route_antennas.rpt
+
+if {![design_is_routed]} {
+    error "route: unrouted nets remain"
+}
+
+# The edge margins' blockages only steered the router.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+report_design_area
+save_checkpoint 5_2_route

@@ -1,0 +1,39 @@
+=================
+Tororo-CORR runs
+=================
+
+Each row is one implementation run that decided something. Slacks are at
+the slow corner for setup and at the worst corner for hold, with 5% OCV and
+0.25 ns of setup uncertainty. Before the clock tree the clock is ideal and
+hold is not repaired, so hold figures of placement runs are not judged.
+The records explain each run; a dash means the stage did not give the
+figure.
+
+.. table:: Runs
+
+   ===  ============  ================================  ===========  ========  ========  =========  ========  =====  ===========  ====================================
+   Run  Level         Change                            Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
+   ===  ============  ================================  ===========  ========  ========  =========  ========  =====  ===========  ====================================
+   P1   corr_part     First full RTL, PHASOR_BITS 8     placement    -0.28     -0.92     -0.61      -         -      -            corr_part_outline, corr_part_placement
+   P2   corr_part     PHASOR_BITS 7, multiply and sum   placement    -0.95     -1.93     -0.48      -         -      -            corr_part_placement
+                      in one stage
+   P3   corr_part     Rounding moved to the requantize  placement    -0.90     -146.7    -0.51      -         -      -            corr_part_placement
+                      stage; scan_en free in func
+   P4   corr_part     scan_en held at 0 in func         placement    -0.35     -9.70     -0.63      -         -      989,881      corr_part_placement
+   P5   corr_part     Clock tree, repair at both        clock tree   +0.011    0         +0.080     -         -      -            corr_part_placement
+                      corners (first outline)
+   P6   corr_part     Widened outline, routed           extracted    -0.345    -4.52     -0.043     0         -      1,062,105    corr_part_signoff_1
+   P7   corr_part     Routed again after repair         sign-off     -0.087    -0.39     -0.030     0         6      1,065,597    corr_part_signoff_1
+   T1   tororo_corr   First placement, placed abstract  placement    -0.001    0         -0.12      -         -      -            top_first_placement
+   T2   tororo_corr   scan_en held, repair at place     placement    +0.17     0         +0.04      -         -      -            top_scan_enable
+   T3   tororo_corr   Trunk and tree, global route      global route -6.99     -151.0    -3.55      yes       -      -            (this table)
+   ===  ============  ================================  ===========  ========  ========  =========  ========  =====  ===========  ====================================
+
+Runs P1 to P4 and T1 to T2 were made on the first partition outline
+(1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 and P7 on the
+widened one (1,836.0 x 1,077.3 um). Run T3 used the partition abstract of
+the first outline, whose clock latency did not include the partition's
+tree, and its global routing overflowed at the band centre, where the four
+partition necks meet. It was stopped and is not carried further.
+
+The pictures of the placed and routed layouts are in ``pictures/``.
