@@ -40,9 +40,9 @@ results. Each figure names the run that made it; the runs are described in
 | DRC, LVS | no marker | partition: 6 DRC markers, LVS passes; top not assembled | P7 |
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 | `make ci` |
 
-Figures of the bench, coverage and mutants come from commit @@HEAD@@ and
+Figures of the bench, coverage and mutants come from commit 1a7361b and
 its CI run. Figures of the routed partition come from the database built
-at 18:12 on 2026-12-23 from the flow scripts that commit @@HEAD@@ holds,
+at 18:12 on 2026-12-23 from the flow scripts that commit 1a7361b holds,
 less later edits to its routing and ECO stages (runs/corr_part_signoff_1.rst).
 
 ## What is closed and what is open
