@@ -31,42 +31,52 @@ if {$corner ne "slow"} {
 # ----------------------------------------------------------------------------
 # Abstract LEF
 # ----------------------------------------------------------------------------
-write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+write_abstract_lef $out_dir/$design.lef
 
-# The top reaches every pin from the die edge, so no obstruction of the
-# abstract may overlap a pin shape on its own layer.
+# The top reaches every signal pin from the die edge, so no obstruction of
+# the abstract may overlap a signal pin shape on its own layer. Supply pins
+# are joined by the top's grid from above.
 set channel [open $out_dir/$design.lef]
 set text [read $channel]
 close $channel
 
-proc rectangles {body} {
-    set found {}
-    set layer ""
-    foreach line [split $body \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-        } elseif {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
-            lappend found [list $layer $x0 $y0 $x1 $y1]
+# Pin and obstruction rectangles by layer, read line by line: a regular
+# expression over the whole file with a back reference takes minutes.
+set pins         0
+set obstructions {}
+set pin_shapes   {}
+set section      ""
+set layer        ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set section pin
+        incr pins
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line] && $section eq "pin"} {
+        set section supply
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set section obs
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $section in {pin supply} && $ended eq $name} {
+        set section ""
+    } elseif {[regexp {^\s*END\s*$} $line] && $section eq "obs"} {
+        set section ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
+        set layer $layer_name
+    } elseif {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+        if {$section eq "pin"} {
+            lappend pin_shapes [list $name $layer $x0 $y0 $x1 $y1]
+        } elseif {$section eq "obs"} {
+            lappend obstructions [list $layer $x0 $y0 $x1 $y1]
         }
     }
-    return $found
 }
 
-if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> obstruction_body]} {
-    set obstruction_body ""
-}
-set obstructions [rectangles $obstruction_body]
-set pins 0
 set covered {}
-foreach {- name body} [regexp -all -inline {\n\s*PIN\s+(\S+)\s*\n(.*?)\n\s*END\s+\1\s*\n} $text] {
-    incr pins
-    foreach pin [rectangles $body] {
-        lassign $pin layer x0 y0 x1 y1
-        foreach block $obstructions {
-            lassign $block block_layer bx0 by0 bx1 by1
-            if {$block_layer eq $layer && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-                lappend covered $name
-            }
+foreach pin $pin_shapes {
+    lassign $pin name layer x0 y0 x1 y1
+    foreach block $obstructions {
+        lassign $block block_layer bx0 by0 bx1 by1
+        if {$block_layer eq $layer && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            lappend covered $name
         }
     }
 }

@@ -24,7 +24,7 @@ results. Each figure names the run that made it; the runs are described in
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Clock | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | Partition routed: setup -0.087 ns (9 endpoints), hold -0.030 ns at the fast corner (68 endpoints) | P7, `signoff run` on the routed partition |
-| Placed timing, both levels | WNS no worse than -0.42 ns | Partition -0.35 ns, top +0.17 ns | P4, T2 |
+| Placed timing, both levels | WNS no worse than -0.42 ns | Partition -0.35 ns on the first outline and -0.43 ns on the widened one; top +0.21 ns (on the first partition outline) | P4, P6, T2 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
