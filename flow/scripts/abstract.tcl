@@ -24,8 +24,9 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# Only the slow session writes the LEF.
 if {$corner ne "slow"} {
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------
