@@ -31,7 +31,8 @@ SDC             = $$(ls flow/sdc/$*_*.sdc)
 .SECONDARY:
 
 .PHONY: FORCE synth-part floorplan-part gplace-part place-part part-abstract \
-        cts-part route-part final-part part-views signoff-part check-part early-part ci
+        cts-part route-part final-part part-views signoff-part check-part check-part-final \
+        early-part ci
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -155,6 +156,9 @@ signoff-part: build/$(PART)/6_final.gds
 
 check-part: build/$(PART)/3_place.odb
 	env DESIGN=$(PART) DATABASE=build/$(PART)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+check-part-final: build/$(PART)/6_final.odb
+	env DESIGN=$(PART) DATABASE=build/$(PART)/6_final.odb $(OPENROAD) tests/check_floorplan.tcl
 
 early-part: build/$(PART)/3_place.odb
 	signoff run signoff/$(PART).toml --early build/$(PART)/3_place.odb

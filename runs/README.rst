@@ -25,13 +25,18 @@ figure.
    P6   corr_part     Widened outline                   placement    -0.43     -1.93     -0.63      -         -      -            corr_part_outline
    P6R  corr_part     Widened outline, routed           extracted    -0.345    -4.52     -0.043     0         -      1,062,105    corr_part_signoff_1
    P7   corr_part     Routed again after repair         sign-off     -0.087    -0.39     -0.030     0         6      1,065,597    corr_part_signoff_1
+   P8   corr_part     Hold margin 0.15                  global route -0.02     -0.04     +0.147     364       -      -            corr_part_route
+   P9   corr_part     Density 0.50, repair on           extracted    -0.011    -0.011    +0.010     0         0      1,061,462    corr_part_route
+                      extracted parasitics
+   P10  corr_part     Slew and capacitance margins in   sign-off     -0.028    -0.028    +0.026     0         0      1,061,571    corr_part_route, corr_part_signoff_2
+                      that repair
    T1   tororo_corr   First placement, placed abstract  placement    -0.001    0         -0.12      -         -      -            top_first_placement
    T2   tororo_corr   scan_en held, repair at place     placement    +0.21     0         -0.07      -         -      -            top_scan_enable
    T3   tororo_corr   Trunk and tree, global route      global route -6.99     -151.0    -3.55      yes       -      -            (this table)
    ===  ============  ================================  ===========  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline
-(1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 and P7 on the
+(1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 to P10 on the
 widened one (1,836.0 x 1,077.3 um). The top level has not yet been placed on
 the widened partition. Run T3 used the partition abstract of
 the first outline, whose clock latency did not include the partition's

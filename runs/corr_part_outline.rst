@@ -74,32 +74,38 @@ derivation.
 
 .. code-block:: text
 
-   core at 53%                                   1956029 um2
+   core at 53%                                   1948384 um2
    top overhead across                             97.92 um
    top overhead up                                239.44 um
-   core width for a 1.58:1 die                   1829.49 um
-   bottom macro row and neck                     1657.31 um
-   core                                          1829.76 x 1069.74 um
-   die                                           1839.36 x 1077.30 um
-   top die, estimate                             3757.44 x 2378.92 um, 1.579:1
+   core width for a 1.58:1 die                   1826.05 um
+   bottom macro row and neck                     1667.31 um
+   core                                          1826.40 x 1069.74 um
+   die                                           1836.00 x 1077.30 um
+   top die, estimate                             3750.72 x 2378.92 um, 1.577:1
 
 The accumulators stay flush with the core's corners and the phase table
-against the bottom accumulator, so the extra 172 um goes into the gap of
-the top row and into the neck.
+stands one 10 um halo east of the bottom accumulator, so the extra width
+goes into the gap of the top row and into the neck. The two bottom macros
+first abutted (0.32 um apart), and the kit's deck found NW.b1 and NBL.d
+markers between their wells (x = 789.3 to 789.6 um), so they are now one
+halo apart.
 
-The table compares the two outlines.
+The table compares the two outlines. The figures of the widened outline
+are those of the netlist after the RTL change that moved the rotation's
+rounding, 365,193 um2 of cells before scan.
 
 .. table:: Partition outline
 
    ===================================  ======================  ======================
    Figure                               Height-grown outline    Widened outline
    ===================================  ======================  ======================
-   Partition die (um)                   1,667.04 x 1,190.70     1,839.36 x 1,077.30
-   Core area (um2)                      1,960,984               1,957,367
-   Top die, estimate (um)               3,412.80 x 2,593.08     3,757.44 x 2,378.92
+   Partition die (um)                   1,667.04 x 1,190.70     1,836.00 x 1,077.30
+   Core area (um2)                      1,960,984               1,953,773
+   Top die, estimate (um)               3,412.80 x 2,593.08     3,750.72 x 2,378.92
    Top die ratio                        1.32:1                  1.58:1
-   Gap between top accumulators (um)    87.8                    260.8
-   Neck east of the phase table (um)    169.8                   342.1
+   Gap between top accumulators (um)    87.8                    257.1
+   Gap between bottom macros (um)       0.3                     10.4
+   Neck east of the phase table (um)    169.8                   328.7
    Pin span (um)                        150                     300
    ===================================  ======================  ======================
 
@@ -119,9 +125,10 @@ had no overflow and took 11 s instead of 4.5 min.
    Pins in 150 um:  Total   1029540   250072   24.29%   16 / 15 / 1788
    Pins in 300 um:  Total   1029846   230418   22.37%    0 /  0 /    0
 
-The placed worst setup slack at the slow corner is -0.42 ns (TNS
--15.8 ns), on the accumulate loop, with the functional SDC holding
-``scan_en`` at 0.
+The placed worst setup slack at the slow corner is -0.23 ns (TNS
+-2.72 ns), on the accumulate loop, with the functional SDC holding
+``scan_en`` at 0 and a placement density of 0.50 (the routing record
+gives the reason).
 
 5. Not checked
 ==============

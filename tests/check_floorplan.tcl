@@ -60,10 +60,11 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set macros {}
 set cells {}
+# Fill cells of a routed database are no part of the utilization.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } else {
+    } elseif {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
         lappend cells $inst
     }
 }
@@ -278,9 +279,9 @@ verdict supply_pins [expr {$open == 0}] [expr {$open ? "$open open, e.g. $detail
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Each chain is traced from its scan_in port through buffers to the next
-# scan input (SCD), until it reaches its scan_out port. Functional loads
-# and ports on the way are passed by.
+# Each chain is traced from its scan_in port through buffers and hold delay
+# cells to the next scan input (SCD), until it reaches its scan_out port.
+# Functional loads and ports on the way are passed by.
 set scan_masters [dict values $scan_twins]
 set plain_masters [dict keys $scan_twins]
 set flops {}
@@ -309,7 +310,7 @@ proc scan_loads {net} {
             set pin  [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend loads [list flop $inst]
-            } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm X] getNet]
             }
         }

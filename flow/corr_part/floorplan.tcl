@@ -82,7 +82,7 @@ set aspect_width [expr {(-$k + sqrt($k * $k + 16.0 * $die_ratio * $core_area)) /
 
 # The bottom row (accumulator, phase table) and the pin neck set the least
 # width.
-set row_width   [expr {$accumulator_width + $phase_width + $macro_halo + $neck_width}]
+set row_width   [expr {$accumulator_width + $phase_width + 2 * $macro_halo + $neck_width}]
 set core_width  [snap_up [expr {max($aspect_width, $row_width)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
@@ -136,7 +136,9 @@ set top_y [snap_down [expr {$core_top - $accumulator_height}] $track_y]
 put_macro [lindex $accumulators 0] $core_left $top_y R0
 put_macro [lindex $accumulators 1] [snap_down [expr {$core_right - $accumulator_width}] $site_width] $top_y R0
 put_macro [lindex $accumulators 2] $core_left $core_bottom MX
-put_macro $phase_table [snap_up [expr {$core_left + $accumulator_width}] $site_width] $core_bottom MX
+# The two bottom macros stand one halo apart: abutted, their wells broke
+# the kit's NW.b1 and NBL.d spacing rules.
+put_macro $phase_table [snap_up [expr {$core_left + $accumulator_width + $macro_halo}] $site_width] $core_bottom MX
 
 # ----------------------------------------------------------------------------
 # Keep-outs

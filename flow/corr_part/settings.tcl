@@ -64,14 +64,18 @@ set scan_twins {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.62
+# Cells fill about 28% of the free core, and at a density of 0.62 the
+# placer packed the neck so that global route overflowed at its pins.
+set place_density       0.50
 set timing_driven       1
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
-# takes at most 8 sinks and the trunk gets a buffer every 100 um.
+# takes at most 8 sinks and the trunk gets a buffer every 100 um. The
+# trunk's default spacing rule is left off: global route spent over ten
+# minutes dropping it net by net at one crowded corner of the neck.
 set max_fanout          8
 set cts_args [list \
     -sink_clustering_enable \
@@ -80,12 +84,12 @@ set cts_args [list \
     -macro_clustering_size          $max_fanout \
     -distance_between_buffers       100 \
     -buf_list                       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -apply_ndr                      none \
     -repair_clock_nets]
 set modes               {func shift}
 set repair_corners      {slow fast}
 set setup_margin        0.0
 set hold_margin         0.08
-set route_hold_margin   0.12
 set eco_setup_margin    0.05
 set eco_hold_margin     0.05
 # Macro clock pins arrive this far ahead of the flops that capture their

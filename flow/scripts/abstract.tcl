@@ -34,9 +34,10 @@ if {$corner ne "slow"} {
 # ----------------------------------------------------------------------------
 write_abstract_lef $out_dir/$design.lef
 
-# The top reaches every signal pin from the die edge, so no obstruction of
-# the abstract may overlap a signal pin shape on its own layer. Supply pins
-# are joined by the top's grid from above.
+# The top reaches every signal pin from the die edge. The routed wire that
+# lands on a pin shows as obstruction over the pin's inner end, so only the
+# half of each pin shape next to the die edge must be free of obstruction
+# on its own layer. Supply pins are joined by the top's grid from above.
 set channel [open $out_dir/$design.lef]
 set text [read $channel]
 close $channel
@@ -71,9 +72,24 @@ foreach line [split $text \n] {
     }
 }
 
+if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> die_width die_height]} {
+    error "$out_dir/$design.lef gives no SIZE"
+}
 set covered {}
 foreach pin $pin_shapes {
     lassign $pin name layer x0 y0 x1 y1
+    if {$y0 <= 0.0} {
+        set y1 [expr {($y0 + $y1) / 2.0}]
+    } elseif {$y1 >= $die_height} {
+        set y0 [expr {($y0 + $y1) / 2.0}]
+    } elseif {$x0 <= 0.0} {
+        set x1 [expr {($x0 + $x1) / 2.0}]
+    } elseif {$x1 >= $die_width} {
+        set x0 [expr {($x0 + $x1) / 2.0}]
+    } else {
+        lappend covered $name
+        continue
+    }
     foreach block $obstructions {
         lassign $block block_layer bx0 by0 bx1 by1
         if {$block_layer eq $layer && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
@@ -85,6 +101,7 @@ if {!$pins} {
     error "$out_dir/$design.lef holds no pin"
 }
 if {[llength $covered]} {
-    error "the abstract's obstruction covers [llength [lsort -unique $covered]] pins, e.g. [lindex $covered 0]"
+    error "[llength [lsort -unique $covered]] pins are off the die edge or covered by obstruction\
+        next to it, e.g. [lindex $covered 0]"
 }
-puts "Abstract LEF: $pins pins, [llength $obstructions] obstruction rectangles, no pin covered"
+puts "Abstract LEF: $pins pins, [llength $obstructions] obstruction rectangles, every signal pin free at the die edge"

@@ -10,12 +10,10 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
 # Port loads set by the SDC are timed wrongly until the parasitics are read
-# again, so each mode reads them after its SDC. Placement estimates are set
-# first, for the nets that the repair changes.
+# again, so each mode reads them after its SDC.
 proc read_timing {mode} {
     global repair_corners
     read_mode $mode
-    estimate_parasitics -placement
     read_parasitics 5_1_route $repair_corners
 }
 
@@ -32,28 +30,38 @@ foreach mode {shift func} {
 # ----------------------------------------------------------------------------
 # Hold at the fast corner read up to 0.15 ns better at global route than
 # once extracted, so the last repair works on the extracted parasitics, as
-# sign-off reads them.
+# sign-off reads them. The placement is routed again afterwards, so every
+# signal wire and guide goes first. Without guides the resizer estimates
+# the nets it changes from placement, where the router's stale state
+# crashed it.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+}
+estimate_parasitics -placement
+read_timing func
+
+# Slew and capacitance keep a fifth in hand, since the reroute lengthens
+# some nets again.
 set cells [llength [$block getInsts]]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing shift
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing func
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
-# Global route again
+# Global route
 # ----------------------------------------------------------------------------
-# An incremental global route on the loaded database spent over ten minutes
-# on overflow around the routed wires, so every signal wire is removed and
-# the placement is routed again.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -21,36 +21,17 @@ estimate_parasitics -global_routing
 
 set report $out_dir/5_route_timing.rpt
 set channel [open $report w]
-puts $channel "Slack at global route, before repair (ns)"
-report_slack_summary $channel func
-
-# ----------------------------------------------------------------------------
-# Timing repair on routed estimates
-# ----------------------------------------------------------------------------
-# Setup reads worse here than once extracted, and hold better, so hold gets
-# a wider margin than after the tree. Both modes are repaired as there.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
-read_mode shift
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $route_hold_margin
-read_mode func
-estimate_parasitics -global_routing
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repaired.rpt
-estimate_parasitics -global_routing
-
-puts $channel ""
-puts $channel "Slack at global route, after repair (ns)"
-read_mode shift
-estimate_parasitics -global_routing
-report_slack_summary $channel shift
-read_mode func
-estimate_parasitics -global_routing
-report_slack_summary $channel func
+puts $channel "Slack at global route (ns)"
+foreach mode {shift func} {
+    read_mode $mode
+    estimate_parasitics -global_routing
+    report_slack_summary $channel $mode
+}
 close $channel
+
+# Timing is repaired once the routed database is extracted, since hold at
+# the fast corner read up to 0.15 ns better here, and hold buffers added at
+# this stage crowded the neck's pins into overflow.
 
 # ----------------------------------------------------------------------------
 # Antennas
