@@ -42,7 +42,7 @@ results. Each figure names the run that made it; the runs are described in
 
 Figures of the bench, coverage and mutants come from commit 1a7361b and
 its CI run. Figures of the routed partition come from run P10, whose database was
-built at 21:51 on 2026-12-23 from the flow of commit @@NEXT@@
+built at 21:51 on 2026-12-23 from the flow of commit 81a911d
 (runs/corr_part_route.rst, runs/corr_part_signoff_2.rst).
 
 ## What is closed and what is open
