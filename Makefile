@@ -32,7 +32,7 @@ SDC             = $$(ls flow/sdc/$*_*.sdc)
 
 .PHONY: FORCE synth-part floorplan-part gplace-part place-part part-abstract \
         cts-part route-part final-part part-views signoff-part check-part check-part-final \
-        early-part ci
+        early-part signoff ci
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -102,9 +102,20 @@ build/%/5_route.odb: build/%/5_1_route.odb build/%/5_1_route_slow.spef FORCE
 	    $(COMMON) flow/scripts/eco.tcl flow/scripts/reports.tcl $(SDC) \
 	    -- env DESIGN=$* $(OPENROAD) flow/scripts/eco.tcl
 
-build/%/6_final.odb: build/%/5_route.odb FORCE
+build/%/5_route_slow.spef: build/%/5_route.odb FORCE
+	@$(STAGE) $@ build/$*/logs/5_route_extract.log \
+	    build/$*/5_route.odb $(COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$* STAGE=5_route $(OPENROAD) flow/scripts/extract.tcl
+
+build/%/5_3_eco.odb: build/%/5_route.odb build/%/5_route_slow.spef FORCE
+	@$(STAGE) $@ build/$*/logs/5_3_eco.log \
+	    build/$*/5_route.odb build/$*/5_route_slow.spef build/$*/5_route_fast.spef \
+	    $(COMMON) flow/scripts/eco_incremental.tcl flow/scripts/reports.tcl $(SDC) \
+	    -- env DESIGN=$* $(OPENROAD) flow/scripts/eco_incremental.tcl
+
+build/%/6_final.odb: build/%/5_3_eco.odb FORCE
 	@$(STAGE) $@ build/$*/logs/6_final.log \
-	    build/$*/5_route.odb $(COMMON) flow/scripts/finish.tcl flow/scripts/reports.tcl $(SDC) \
+	    build/$*/5_3_eco.odb $(COMMON) flow/scripts/finish.tcl flow/scripts/reports.tcl $(SDC) \
 	    -- env DESIGN=$* $(OPENROAD) flow/scripts/finish.tcl
 
 build/%/6_final.gds: build/%/6_final.odb FORCE
@@ -130,7 +141,7 @@ place-part: build/$(PART)/3_place.odb build/$(PART)/3_place.png
 
 cts-part: build/$(PART)/4_cts.odb
 
-route-part: build/$(PART)/5_route.odb
+route-part: build/$(PART)/5_3_eco.odb
 
 final-part: build/$(PART)/6_final.gds build/$(PART)/6_final.png
 
@@ -167,6 +178,29 @@ early-part: build/$(PART)/3_place.odb
 # Top level
 # ----------------------------------------------------------------------------
 include flow/$(TOP).mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS first and the run stops if either fails.
+# The command and the project's own checks then all run, and the target
+# fails if any of them did.
+SIGNOFF_CHECKS := signoff-part signoff-top check-fourstate check-part-final \
+                  check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
+                  check-clock:CLOCK_STAGE=6_final
+
+signoff:
+	$(MAKE) final-part
+	$(MAKE) part-views
+	$(MAKE) final-top
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    target=$${step%%:*}; setting=$$(echo $${step#*:} | grep = || true); \
+	    echo "make signoff: $$target $$setting"; \
+	    $(MAKE) $$target $$setting || failed="$$failed $$target"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -159,3 +159,100 @@ their limits only in the words of pair 0, in the one long run. The scan inputs a
 The 15-cycle bound from pin to accumulator write is checked by an assertion
 in ``part_accum``, which the bench cannot see. Other values of
 ``PHASOR_BITS`` are not simulated.
+
+6. Surviving mutants
+====================
+
+The mutant draw of the partition leaves the seven survivors below, five of
+the 30 mutants drawn over all modules and two of the 20 drawn in control
+logic. None of them changes a port of ``tororo_corr`` for any input that
+*Tororo-CORR interface* allows, for the reason given with each. Because the
+bench drives and observes the ports only, they stay, and the draw over all
+modules stays at 25 of 30 caught, one short of its bar.
+
+.. table:: Survivors of the partition's draw
+
+   =====================  =====================================================
+   Place                  Change
+   =====================  =====================================================
+   ``part_rotate.sv``     Enable of ``u_delay1_gate`` stuck at 1
+   ``part_rotate.sv``     ``rotated_valid`` stuck at 1 in the enable of
+                          ``u_quant_gate``
+   ``part_rotate.sv``     Reset term of the enable of ``u_delay1_gate`` lost
+                          (control)
+   ``part_phase.sv``      Reset branch of ``slot`` never taken
+   ``sram_2p_256x32.sv``  ``B_CLK`` of the phase table inverted
+   ``part_accum.sv``      ``!hit_acc`` stuck at 1 in ``take_read``
+   ``part_accum.sv``      Pipeline terms of ``idle`` stuck at 0 (control)
+   =====================  =====================================================
+
+6.1 Delay stage gate always open
+--------------------------------
+
+The first delay stage of ``part_rotate`` then loads in every cycle instead of
+only behind a sample beat. The second delay stage copies it only in the cycle
+after a sample beat, when both versions hold that beat's data and shift, so
+the change costs power and nothing else.
+
+6.2 Requantizer gate always open
+--------------------------------
+
+``quant`` then loads in every cycle. ``part_detect`` takes it only when
+``quant_valid`` is set, which is exactly the cycle after ``rotated_valid``,
+so the products are the same.
+
+6.3 Delay stage gate without its reset term
+-------------------------------------------
+
+``delay1_data`` and ``delay1_shift`` have no reset, and every value that a
+later stage reads from them was loaded by the sample beat that it belongs
+to. The gate therefore never needs to open during reset. The term is there
+only because the specification puts the reset into every clock gate enable
+(section 8.2).
+
+6.4 Slot register without reset
+-------------------------------
+
+The partition's ``slot`` then takes whatever ``cfg_data`` holds during reset
+instead of 0. After reset no slot is active, so every block is blanked
+(section 4.5 of the interface) and the partition reads no phase until a
+``CONTROL`` write with ``ENABLE`` set. The top level forwards every
+``CONTROL`` write to the partitions in stream order, ahead of the first beat
+that it enables, so the slot is always rewritten before it is used. This
+holds for a ``CONTROL`` write in the first cycle after reset too, which
+``+test=reset`` sends.
+
+6.5 Phase table written on the falling edge
+-------------------------------------------
+
+In a simulation without delays the write then lands half a cycle before the
+rising edge at which it should land, with the same address and data. Only a
+read of the same word at that rising edge could show the difference. An
+input beat is either a configuration packet or a sample, and both reach the
+partition through the same stations, so a table write and a table read never
+fall in the same cycle. A write to the active slot is refused as well.
+
+6.6 Segment start that also takes the read data
+-----------------------------------------------
+
+When the accumulate stage is the only pending source of a segment's word,
+the start value then becomes the OR of ``acc_word`` and ``read_word``. Such
+starts occur in ``+test=frames`` and ``+test=random``. Every sum of the
+accumulate stage enters the write register in the next cycle and stays there
+or in the write queue until it is written, and the start looks at all of
+these and at a write in its own fetch cycle. When none of them matches, the
+sum was written before the segment's read, and no other write of that word
+can fall in between. The read therefore returns exactly ``acc_word``, and
+the OR changes nothing. A clear, by the sweep or by a dump
+read, empties the accumulate stage.
+
+6.7 Idle flag from the write side only
+--------------------------------------
+
+``sts_idle`` then rises while samples are still in the stages ahead of the
+accumulate stage. The flag is used only by the dump merge, which starts a
+dump no earlier than 15 cycles after the request reaches it. Every block
+after a dump request is blanked, and a sample reaches its accumulator write
+at most 15 cycles after the pin (section 3 of the specification), so those
+stages are always empty when the flag is read. The write side terms, which
+the mutant keeps, cover the rest.

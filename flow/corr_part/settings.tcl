@@ -92,6 +92,9 @@ set setup_margin        0.0
 set hold_margin         0.08
 set eco_setup_margin    0.05
 set eco_hold_margin     0.05
+# The last repair reroutes only the nets it changes; slew keeps 30% in hand
+# for the macros' inputs.
+set eco_slew_margin     30
 # Macro clock pins arrive this far ahead of the flops that capture their
 # read data (ns).
 set macro_clock_lead    0.10

@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/reports.tcl
-load_checkpoint 5_route $repair_corners
+load_checkpoint 5_3_eco $repair_corners
 set ::clock_tree_built 1
 read_mode func
 
