@@ -30,8 +30,8 @@ The table lists every finding, with the fix now in the specification.
    R3    high      A dump's blanking ends in the middle of a   Blanking ends only at a block boundary      Bench run ``stalls``.
                    block, and a lone sample lands on a word    after the dump's last transfer
                    already dumped and cleared.                 (interface, 4.5).
-   R4    high      At 1,700 x 950 um the partition misses 53%  Outline from the scan-flop area of the      Floorplan check in CI; utilization of the
-                   utilization once scan flops are counted.    first synthesis (specification, 7.1).       routed partition (open until routed).
+   R4    high      At 1,700 x 950 um the partition misses 53%  Outline from the scan-flop area of the      Floorplan check in CI; the routed
+                   utilization once scan flops are counted.    first synthesis (specification, 7.1).       partition reads 54.4% (run P12, open).
    R5    medium    A frame cut short in pair 0's run and a     Every segment start takes the newest        Bench run ``frames``.
                    new frame at once: the read misses the      pending sum of its address
                    old run's pending write-backs.              (specification, 4.2).
@@ -43,7 +43,7 @@ The table lists every finding, with the fix now in the specification.
    R8    medium    Top chains threading several partitions     32 top chains each thread one partition     Floorplan and scan check in CI; scan shift
                    exceed 500 flops.                           chain; 34 top chains in all.                simulation (tests/scan_shift).
    R9    medium    Accumulator macro inputs need up to         Hold repair at both corners, delay cells    Sign-off timing of the routed partition
-                   1.05 ns of hold at the slow corner.         counted in the outline.                     (open).
+                   1.05 ns of hold at the slow corner.         counted in the outline.                     (run P12: hold +0.042 ns, passes).
    S1    high      After a truncated frame, the read for the   The accumulate stage is compared and        Bench run ``frames``.
                    next frame's first run misses the sum       forwarded too, and a running sum that is
                    still in the accumulate stage; that sample  replaced before it was written is queued

@@ -84,9 +84,16 @@ build/$(TOP)/5_2_route.odb: build/$(TOP)/5_1_grt.odb FORCE
 	    build/$(TOP)/5_1_grt.odb $(PART_VIEWS) $(TOP_COMMON) flow/$(TOP)/detail_route.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/detail_route.tcl
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_2_route.odb FORCE
+build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_3_eco.log \
+	    build/$(TOP)/5_2_route.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl \
+	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco.tcl
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_3_eco.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/6_final.log \
-	    build/$(TOP)/5_2_route.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    build/$(TOP)/5_3_eco.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/final.tcl
 
 build/$(TOP)/6_final.gds: build/$(TOP)/6_final.odb FORCE
@@ -114,7 +121,7 @@ place-top: build/$(TOP)/3_place.odb build/$(TOP)/3_place.png
 
 cts-top: build/$(TOP)/4_cts.odb
 
-route-top: build/$(TOP)/5_2_route.odb
+route-top: build/$(TOP)/5_3_eco.odb
 
 final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
 

@@ -49,8 +49,8 @@ set libraries [list \
 # Each level's own extraction for the corner is taken where the flow wrote
 # one (build/LEVEL/STAGE_CORNER.spef), else the parasitics of the views.
 set view_dir     build/checks/views
-set part_netlist $view_dir/corr_part_$stage.v
-set top_netlist  $view_dir/tororo_corr_$stage.v
+set part_netlist $view_dir/corr_part_${stage}_timing.v
+set top_netlist  $view_dir/tororo_corr_${stage}_timing.v
 foreach level {corr_part tororo_corr} {
     set spef($level) build/$level/${stage}_$corner.spef
     if {![file exists $spef($level)]} {
@@ -110,11 +110,19 @@ set unannotated 0
 foreach line [split $annotation "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            fail "report_parasitic_annotation names $name, which is no pin"
+        set terminals 0
+        if {$pin ne ""} {
+            set net [$pin net]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+            if {$net eq ""} {
+                set net NULL
+            }
+            set terminals 1
+        } else {
+            fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
         }
-        set net [$pin net]
-        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + $terminals > 1} {
             incr unannotated
             puts "flat_timing: no parasitics on the net of $name"
         }

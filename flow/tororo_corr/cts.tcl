@@ -63,6 +63,9 @@ proc settle {} {
 
 settle
 nominal
+
+# Groups and sides first, since each round can only add delay: the common
+# delay goes in once they agree, or it would be overshot.
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set added 0
 
@@ -74,9 +77,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         delay_before [lindex [dict get $balance_groups $group] 0] $count $clock_stage_cell
         incr added $count
     }
+    settle
 
     # Top registers to the partitions' registers, on whichever side is early
-    settle
     set part_mean [expr {[mean [part_arrivals]] + $part_latency}]
     set top_mean  [mean [top_arrivals]]
     set count [stages_for [expr {abs($part_mean - $top_mean)}] $clock_stage_delay]
@@ -90,30 +93,41 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         }
     }
     incr added $count
-
-    # Common delay to the middle of the window
     settle
-    set parts [part_arrivals]
-    set tops  [top_arrivals]
-    set earliest [expr {min([tcl::mathfunc::min {*}$tops], [tcl::mathfunc::min {*}$parts] + $part_latency_min)}]
-    set latest   [expr {max([tcl::mathfunc::max {*}$tops], [tcl::mathfunc::max {*}$parts] + $part_latency_max)}]
-    set middle   [expr {([lindex $clock_window 0] + [lindex $clock_window 1]) / 2}]
-    set count [stages_for [expr {$middle - ($earliest + $latest) / 2}] $clock_common_delay]
-    if {$count == 0} {
-        set count [stages_for [expr {$middle - ($earliest + $latest) / 2}] $clock_stage_delay]
-        delay_before $trunk_first $count $clock_stage_cell
-    } else {
-        delay_before $trunk_first $count $clock_common_cell
-    }
-    incr added $count
 
-    settle
-    puts [format "cts: round %d, %d stages added, insertion %.3f to %.3f ns" \
-              $round $added $earliest $latest]
+    puts [format "cts: round %d, %d stages added, top %.3f, partitions %.3f ns" \
+              $round $added $top_mean $part_mean]
     if {$added == 0} {
         break
     }
 }
+
+# Common delay at the trunk's foot, to bring the middle of the insertion
+# range to the middle of the window: coarse stages first, then fine ones
+# one at a time until the rest is under half a stage.
+proc insertion_middle {} {
+    global part_latency_min part_latency_max
+    set parts [part_arrivals]
+    set tops  [top_arrivals]
+    set earliest [expr {min([tcl::mathfunc::min {*}$tops], [tcl::mathfunc::min {*}$parts] + $part_latency_min)}]
+    set latest   [expr {max([tcl::mathfunc::max {*}$tops], [tcl::mathfunc::max {*}$parts] + $part_latency_max)}]
+    return [expr {($earliest + $latest) / 2}]
+}
+
+set middle [expr {([lindex $clock_window 0] + [lindex $clock_window 1]) / 2}]
+set count [stages_for [expr {$middle - [insertion_middle]}] $clock_common_delay]
+delay_before $trunk_first $count $clock_common_cell
+settle
+puts "cts: $count common stages of $clock_common_cell"
+for {set step 0} {$step < 2 * $clock_common_delay / $clock_stage_delay} {incr step} {
+    if {$middle - [insertion_middle] < $clock_stage_delay / 2} {
+        break
+    }
+    delay_before $trunk_first 1 $clock_stage_cell
+    settle
+}
+puts [format "cts: %d common stages of %s, insertion centred at %.3f ns" \
+          $step $clock_stage_cell [insertion_middle]]
 
 insertion_report $out_dir/4_1_cts_clock.rpt
 

@@ -9,9 +9,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set route_args [list -output_drc $out_dir/5_2_route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1]
+set route_args [list -output_drc $out_dir/5_2_route_drc.rpt -verbose 1 \
+    -droute_end_iter $route_iterations]
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
@@ -31,7 +30,7 @@ if {![design_is_routed]} {
     error "route: unrouted nets remain"
 }
 
-# The edge margins' blockages only steered the router.
+# The blockages over the partitions only steered the router.
 foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
-load_checkpoint 5_2_route {slow fast}
+source flow/scripts/reports.tcl
+load_checkpoint 5_3_eco {slow fast}
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
@@ -19,33 +20,44 @@ global_connect
 # ----------------------------------------------------------------------------
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
+# A SPEF reader takes NAME:N for a pin when an instance is also called
+# NAME, and drops the net's parasitics. Nets named after an instance are
+# renamed before any view is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 save_checkpoint 6_final
 write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+write_verilog -remove_cells $fill_cells $out_dir/6_final.v
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_parasitics 6_final
+
+# Port loads set by the SDC are timed wrongly until the parasitics are read
+# again, so each mode reads them after its SDC.
+set ::clock_tree_built 1
 set report $out_dir/6_final_timing.rpt
 set channel [open $report w]
-close $channel
-foreach mode $modes {
-    set ::clock_tree_built 1
+puts $channel "Slack with extracted parasitics (ns)"
+foreach mode {shift func} {
     read_mode $mode
-    set channel [open $report a]
-    puts $channel "Mode $mode, extracted parasitics"
-    close $channel
-    foreach corner {slow fast} {
-        report_worst_slack -max -corner $corner >> $report
-        report_tns -corner $corner >> $report
-        report_worst_slack -min -corner $corner >> $report
-    }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+    read_parasitics 6_final {slow fast}
+    report_slack_summary $channel $mode
 }
+close $channel
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 source flow/tororo_corr/clock_measure.tcl
 nominal

@@ -29,9 +29,11 @@ options.lefdef_config.lef_files = [
 layout = db.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
+shells = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        shells.add(cell.name)
 
 # ----------------------------------------------------------------------------
 # Partition, SRAM and cell layouts
@@ -51,9 +53,11 @@ assembled = db.Layout()
 assembled.dbu = layout.dbu
 assembled.create_cell(top).copy_tree(layout.cell(top))
 
+# Some of the kit's SRAM leaf cells are empty in its own GDS, so only the
+# cells that the DEF placed are held to having a layout.
 errors = 0
 for cell in assembled.each_cell():
-    if cell.is_empty() and cell.name != top:
+    if cell.is_empty() and cell.name in shells:
         print(f"gds: error: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

@@ -17,41 +17,31 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
-# Edge margins
+# Partitions
 # ----------------------------------------------------------------------------
-# Top signals stay in the band and the channels. Without these blockages
-# the router takes nets that do not fit beside the necks around the
-# partitions through the die's edge margins, millimetres out of their way.
-set die      [$block getDieArea]
-set boxes    {}
+# Top signals stay in the band and the channels. The partition's abstract
+# holds only its real shapes, so each partition is blocked from Metal2 to
+# Metal5, all but a strip along the edge that faces the band, where its
+# pins lie. TopMetal1 is left open, because the top's supply vias land on
+# the partition's TopMetal1 pins there.
+set block     [ord::get_db_block]
+set tech      [[ord::get_db] getTech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set strip     [ord::microns_to_dbu $pin_strip]
 foreach {name placement} $partitions {
-    dict set boxes $name [[$block findInst $name] getBBox]
-}
-set band_y0    [[dict get $boxes u_part2] yMax]
-set band_y1    [[dict get $boxes u_part0] yMin]
-set channel_x0 [[dict get $boxes u_part2] xMax]
-set channel_x1 [[dict get $boxes u_part3] xMin]
-set west_x     [[dict get $boxes u_part0] xMin]
-set east_x     [[dict get $boxes u_part1] xMax]
-set south_y    [[dict get $boxes u_part2] yMin]
-set north_y    [[dict get $boxes u_part0] yMax]
-set margins [list \
-    [list [$die xMin] [$die yMin] $west_x $band_y0] \
-    [list [$die xMin] $band_y1 $west_x [$die yMax]] \
-    [list $east_x [$die yMin] [$die xMax] $band_y0] \
-    [list $east_x $band_y1 [$die xMax] [$die yMax]] \
-    [list $west_x [$die yMin] $channel_x0 $south_y] \
-    [list $channel_x1 [$die yMin] $east_x $south_y] \
-    [list $west_x $north_y $channel_x0 [$die yMax]] \
-    [list $channel_x1 $north_y $east_x [$die yMax]]]
-set tech [[ord::get_db] getTech]
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 ||
-        [$layer getRoutingLevel] > [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]} {
-        continue
+    set box [[$block findInst $name] getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[lindex $placement 2] eq "north"} {
+        incr y0 $strip
+    } else {
+        incr y1 -$strip
     }
-    foreach margin $margins {
-        odb::dbObstruction_create $block $layer {*}$margin
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 &&
+            [$layer getRoutingLevel] <= $top_level} {
+            odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+        }
     }
 }
 

@@ -110,7 +110,7 @@ set clock_stage_cell        sg13g2_buf_2
 set clock_stage_delay       0.10
 set clock_common_cell       sg13g2_dlygate4sd3_1
 set clock_common_delay      0.75
-set clock_balance_rounds    4
+set clock_balance_rounds    6
 
 # The kit's fanout limit of 8 holds on clock nets too.
 set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -134,7 +134,12 @@ set route_adjustments {
     Metal5              0.05
     TopMetal1           0.15
 }
+set pin_strip           2.0
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      20
 set route_antenna_rounds 3
+
+# The router's last passes only move markers around the band's middle, and
+# each takes about four minutes there.
+set route_iterations    30
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

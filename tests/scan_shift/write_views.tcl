@@ -81,6 +81,11 @@ foreach master [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $view_dir/${level}_$stage.v
 
+# Timing keeps the antenna diodes, whose pins the extracted nets reach:
+# a net with a pin that the netlist lacks loses all its parasitics.
+set timing_removed [lsearch -all -inline -not $physical sg13g2_antennanp]
+write_verilog -remove_cells $timing_removed $view_dir/${level}_${stage}_timing.v
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

@@ -1,0 +1,296 @@
+# ============================================================================
+# eco.tcl    Clock centring and repair on the routed top level
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/reports.tcl
+load_checkpoint 5_2_route {slow fast}
+set ::clock_tree_built 1
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set eco_slew_margin     30
+set eco_setup_margin    0.05
+set eco_hold_margin     0.05
+
+# The global route's parasitics read the worst path of run T6 0.34 ns
+# better than its extraction, and fast-corner hold 0.08 ns better, so the
+# repair at global route keeps that much in hand.
+set eco_route_setup_margin  0.35
+set eco_route_hold_margin   0.10
+set eco_thread_count    8
+
+# Flat timing read the insertion through both levels 0.043 to 0.047 ns
+# later than the partition's slow view (run T4). The candidates have the
+# common stages' pins, A and X.
+set clock_flat_offset   0.045
+set clock_centre_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+                         sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# A SPEF reader takes NAME:N for a pin when an instance is also called
+# NAME, and drops the net's parasitics, so the trunk's nets are renamed
+# apart from their buffers first.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+write_parasitics 5_2_route
+
+# The placement estimate goes first and the extraction over it, so that
+# the nets the repair makes are estimated and every other net is timed as
+# extracted.
+proc read_timing {mode} {
+    read_mode $mode
+    estimate_parasitics -placement
+    read_parasitics 5_2_route {slow fast}
+}
+
+set report $out_dir/5_3_eco.rpt
+set channel [open $report w]
+puts $channel "Slack on the routed top level, extracted, before repair (ns)"
+foreach mode {shift func} {
+    read_timing $mode
+    report_slack_summary $channel $mode
+}
+
+set cells_before [llength [$block getInsts]]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Clock centring
+# ----------------------------------------------------------------------------
+# The tree was balanced on placement estimates, and the extracted tree
+# runs earlier. The common stages between clk and the trunk are resized,
+# one at a time and without new wires, so that the middle of the
+# insertion range through both levels comes closest to the window's
+# middle. Flat timing through the partitions' netlists reads the range
+# later than their views do, by clock_flat_offset, so the views are aimed
+# that much lower.
+read_timing func
+source flow/tororo_corr/clock_measure.tcl
+
+proc insertion_middle {} {
+    global part_latency_min part_latency_max
+    set parts [part_arrivals]
+    set tops  [top_arrivals]
+    set earliest [expr {min([tcl::mathfunc::min {*}$tops], [tcl::mathfunc::min {*}$parts] + $part_latency_min)}]
+    set latest   [expr {max([tcl::mathfunc::max {*}$tops], [tcl::mathfunc::max {*}$parts] + $part_latency_max)}]
+    return [expr {($earliest + $latest) / 2}]
+}
+
+nominal
+insertion_report $out_dir/5_3_eco_clock_before.rpt
+set target [expr {([lindex $clock_window 0] + [lindex $clock_window 1]) / 2 - $clock_flat_offset}]
+
+set common {}
+set iterm [[$block findInst clock_trunk_0] findITerm A]
+while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        break
+    }
+    set inst [$driver getInst]
+    lappend common $inst
+    set iterm [$inst findITerm A]
+}
+
+set database [ord::get_db]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set best_error [expr {abs([insertion_middle] - $target)}]
+    set best {}
+    foreach inst $common {
+        set original [$inst getMaster]
+        foreach name $clock_centre_cells {
+            set master [$database findMaster $name]
+            if {$master eq $original} {
+                continue
+            }
+            $inst swapMaster $master
+            set error [expr {abs([insertion_middle] - $target)}]
+            if {$error < $best_error - 0.002} {
+                set best_error $error
+                set best [list $inst $master]
+            }
+            $inst swapMaster $original
+        }
+    }
+    if {![llength $best]} {
+        break
+    }
+    lassign $best inst master
+    puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+}
+puts [format "eco: insertion centred at %.3f ns against %.3f by the views" [insertion_middle] $target]
+insertion_report $out_dir/5_3_eco_clock.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+read_timing func
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+read_timing shift
+repair_timing -hold -hold_margin $eco_hold_margin
+read_timing func
+
+# Only new and resized cells move in legalisation.
+proc legalise_new {} {
+    global masters
+    set locked {}
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr moved
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $moved
+}
+set cells_after [llength [$block getInsts]]
+set moved [legalise_new]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The top is routed again in full. An incremental route of only the
+# changed nets failed twice: with the partitions blocked it stopped on a
+# dump bit (GRT-0183, heap underflow), and without the blockages the
+# router read back wires that end on off-grid partition pins as diagonal
+# (DRT-1010). The blockages are those of the first global route.
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+}
+puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved placed anew"
+
+set tech      [[ord::get_db] getTech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set strip     [ord::microns_to_dbu $pin_strip]
+foreach {name placement} $partitions {
+    set box [[$block findInst $name] getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[lindex $placement 2] eq "north"} {
+        incr y0 $strip
+    } else {
+        incr y1 -$strip
+    }
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 &&
+            [$layer getRoutingLevel] <= $top_level} {
+            odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+        }
+    }
+}
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 \
+    -congestion_report_file $out_dir/5_3_eco_congestion.rpt
+
+# The first repair estimated its new nets from placement, and one of its
+# fanout buffers came to drive 0.2 pF once the reroute took the net round
+# the band's centre. A second repair on the global route's parasitics
+# catches such nets before detailed routing.
+proc read_routed {mode} {
+    read_mode $mode
+    estimate_parasitics -global_routing
+}
+
+global_route -start_incremental
+puts $channel ""
+puts $channel "Slack at the new global route, before its repair (ns)"
+foreach mode {shift func} {
+    read_routed $mode
+    report_slack_summary $channel $mode
+}
+set cells_routed [llength [$block getInsts]]
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
+repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_route_hold_margin
+read_routed shift
+repair_timing -hold -hold_margin $eco_route_hold_margin
+read_routed func
+set moved_routed [legalise_new]
+global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - $cells_routed}] cells added at global route, $moved_routed placed anew"
+
+puts $channel ""
+puts $channel "Slack at the new global route, after its repair (ns)"
+foreach mode {shift func} {
+    read_routed $mode
+    report_slack_summary $channel $mode
+}
+
+repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_thread_count $eco_thread_count
+set route_args [list -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+detailed_route {*}$route_args
+for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $out_dir/5_3_eco_antennas.rpt]} {
+        break
+    }
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $out_dir/5_3_eco_antennas.rpt
+set_thread_count $thread_count
+
+if {![design_is_routed -verbose]} {
+    error "eco: nets are left unrouted"
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
+puts $channel ""
+puts $channel "Cells added on the extracted database: [expr {$cells_after - $cells_before}]"
+puts $channel "Cells added at the new global route: [expr {[llength [$block getInsts]] - $cells_routed}]"
+close $channel
+
+global_connect
+report_design_area
+save_checkpoint 5_3_eco
