@@ -49,7 +49,8 @@ The table lists every finding, with the fix now in the specification.
                    still in the accumulate stage; that sample  replaced before it was written is queued
                    is lost, and its write may be dropped.      (specification, 4.2).
    S2    medium    Clock insertion had only an upper bound,    Insertion window 4.4 to 5.1 ns, and port    Port budgets in the SDC; insertion and
-                   so port timing can pass against matched     budgets carry the 0.7 ns mismatch           skew check across both levels (open).
+                   so port timing can pass against matched     budgets carry the 0.7 ns mismatch           skew check across both levels (runs T6
+                                                                                                           and P12: 4.444 to 5.066 ns, skew 0.622).
                    trees and fail against neighbours at        (specification, 8.1).
                    5.1 ns.
    S3    medium    Dump and status requests during a dump had  Status packets leave only between dumps,    Bench run ``order``.

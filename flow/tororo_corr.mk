@@ -90,9 +90,20 @@ build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb FORCE
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco.tcl
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_3_eco.odb FORCE
+build/$(TOP)/5_3_eco_slow.spef: build/$(TOP)/5_3_eco.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_3_eco_extract.log \
+	    build/$(TOP)/5_3_eco.odb $(PART_VIEWS) $(TOP_COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$(TOP) STAGE=5_3_eco $(OPENROAD) flow/scripts/extract.tcl
+
+build/$(TOP)/5_4_size.odb: build/$(TOP)/5_3_eco.odb build/$(TOP)/5_3_eco_slow.spef FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_4_size.log \
+	    build/$(TOP)/5_3_eco.odb build/$(TOP)/5_3_eco_slow.spef build/$(TOP)/5_3_eco_fast.spef \
+	    $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_size.tcl flow/scripts/reports.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_size.tcl
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_4_size.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/6_final.log \
-	    build/$(TOP)/5_3_eco.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    build/$(TOP)/5_4_size.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/final.tcl
 
@@ -121,7 +132,7 @@ place-top: build/$(TOP)/3_place.odb build/$(TOP)/3_place.png
 
 cts-top: build/$(TOP)/4_cts.odb
 
-route-top: build/$(TOP)/5_3_eco.odb
+route-top: build/$(TOP)/5_4_size.odb
 
 final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
 

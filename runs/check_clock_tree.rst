@@ -53,6 +53,35 @@ root (see the run record of the flat timing check). The top's 4_cts
 database is older than the partition's, so the two trees were not built
 against each other's latency.
 
+
+1.1 Routed levels
+-----------------
+
+On the final databases (partition run P12, top run T6, both extracted by
+the flow) the check passes:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.444 max 5.066 mean 4.741 ns, skew 0.622 ns
+   clock_tree:   top        3194 sinks, 4.511 to 4.795 ns
+   clock_tree:   u_part2    3231 sinks, 4.477 to 5.066 ns
+   clock_tree: PASS 6_final slow
+
+Every accumulator macro is clocked 0.126 to 0.168 ns ahead of the
+registers that capture its read data. The partition's own tree spans
+0.589 ns of the 0.7 ns limit, and the top's registers sit inside the
+partitions' range.
+
+.. table:: Clock tree at 6_final, slow corner
+
+   ==============================  ===============  ==============
+   Figure                          Limit            6_final
+   ==============================  ===============  ==============
+   Insertion delay, top sinks      4.4 to 5.1 ns    4.511 to 4.795
+   Insertion delay, partitions     4.4 to 5.1 ns    4.444 to 5.066
+   Skew over all sinks             0.7 ns           0.622
+   ==============================  ===============  ==============
+
 2. Seen to fail
 ===============
 
@@ -79,5 +108,4 @@ reported 30.3 to 57.3 ns with 27.1 ns of skew, and failed as expected.
 ==============
 
 Only the slow corner is measured by default (``CLOCK_CORNER=fast`` runs the
-other). Parasitics are estimated from placement until the levels are
-routed.
+other), and the fast corner was not run on the final databases.

@@ -10,11 +10,11 @@ kit's slow or fast cell and SRAM Liberty, the top's ``func`` SDC with its
 for each instance (``read_spef -path u_partN``). The clocks are propagated
 once both levels have a tree.
 
-No level is routed yet, so the netlists are written from the databases and
-the parasitics are estimated from placement by ``write_views.tcl``. Every
-figure below is therefore an estimate. Where the flow has written a
-level's own extraction (``build/LEVEL/STAGE_CORNER.spef``), that file is
-read instead.
+The netlists are written from the databases by ``write_views.tcl``, and
+before routing the parasitics are estimated from placement there. Where
+the flow has written a level's own extraction (``build/LEVEL/STAGE_CORNER.spef``),
+that file is read instead, as on the final databases. The timing netlist
+keeps the antenna diodes, since the extracted nets reach their pins.
 
 Each partition port is then compared with the partition's budget, read
 from its own SDC (inputs at 5.83 ns, ``scan_en`` at 4.15 ns, outputs needing
@@ -43,7 +43,17 @@ reference is the clock edge.
    3_place   fast    +1.916     0.00        -0.418    -136.72     0 of 2,848
    4_cts     slow    -1.404     -88.94      -1.397    -390.66     604 of 2,848
    4_cts     fast    +1.211     0.00        -0.591    -187.39     604 of 2,848
+   6_final   slow    -0.293     -3.28       +0.048    0.00        5 of 2,848
+   6_final   fast    +1.924     0.00        -0.092    -0.33       79 of 2,848
    ========  ======  =========  ==========  ========  ==========  ===============
+
+The 6_final rows are extracted (partition run P12, top run T6). Their
+worst setup path is the top's own ``blanked_count`` counter, as in the
+top's sign-off run, and the worst hold path ends at ``scan_out[29]``
+(-0.092 ns flat, -0.026 ns through the partition's view). Of the 79 port
+checks over budget at the fast corner, the worst are the scan inputs of
+``u_part1`` (-0.053 ns), which the view-based timing of the top does not
+see. The check fails, and the misses are listed as pending.
 
 At 3_place the worst setup path is the partition's accumulate loop
 (``u_accum.take_acc`` to ``u_accum.acc_word[96]``), and the worst hold path
@@ -108,5 +118,5 @@ session before it writes the netlist and the SPEF.
 4. Not checked
 ==============
 
-Shift mode is not timed flat, and no extracted parasitics exist yet. The
+Shift mode is not timed flat. The
 fast corner is held to the same budget figures as the slow one.

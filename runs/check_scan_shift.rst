@@ -44,7 +44,7 @@ on the partition.
 2. Results
 ==========
 
-Both levels pass at both stages that exist. The top run takes about 40 s.
+Both levels pass at every stage run, the final databases (partition run P12, top run T6) among them. The top run takes about 40 s.
 
 .. code-block:: text
 
@@ -62,6 +62,8 @@ Both levels pass at both stages that exist. The top run takes about 40 s.
    tororo_corr  3_place   34      16,098   474      pass
    corr_part    4_cts     8       3,226    404      pass
    tororo_corr  4_cts     34      16,098   474      pass
+   corr_part    6_final   8       3,226    404      pass
+   tororo_corr  6_final   34      16,098   474      pass
    ===========  ========  ======  =======  =======  =======
 
 3. Seen to fail

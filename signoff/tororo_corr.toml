@@ -40,11 +40,14 @@ lib  = { slow = "build/corr_part/corr_part_slow.lib", typical = "build/corr_part
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The top's chains thread the partitions' chains, so each partition's
+# scan_in pins are driven by a top flop in the layout and tied in the
+# synthesised netlist. With scan_en at 0 the partitions ignore them.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops become scan flops after floorplanning and are stitched after global placement"
+reason = "flops become scan flops after floorplanning and are stitched after global placement, through the partitions' chains"
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -16,12 +16,6 @@ set block [ord::get_db_block]
 set eco_slew_margin     30
 set eco_setup_margin    0.05
 set eco_hold_margin     0.05
-
-# The global route's parasitics read the worst path of run T6 0.34 ns
-# better than its extraction, and fast-corner hold 0.08 ns better, so the
-# repair at global route keeps that much in hand.
-set eco_route_setup_margin  0.35
-set eco_route_hold_margin   0.10
 set eco_thread_count    8
 
 # Flat timing read the insertion through both levels 0.043 to 0.047 ns
@@ -244,10 +238,10 @@ foreach mode {shift func} {
 }
 set cells_routed [llength [$block getInsts]]
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
-repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_route_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
 read_routed shift
-repair_timing -hold -hold_margin $eco_route_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 read_routed func
 set moved_routed [legalise_new]
 global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt

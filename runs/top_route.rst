@@ -1,0 +1,196 @@
+==================================================
+Top level: placement, clock tree and routing
+==================================================
+
+These runs built ``tororo_corr`` around the routed partition of run P12,
+from synthesis to GDS. The partitions are read as their abstract (LEF) and
+timing views, written from the extracted final database one corner a
+session. OpenROAD ran at four threads, detailed routing in the repair
+stage at eight. Slacks are at the slow corner for setup and the fast one
+for hold, with 5% OCV and 0.25 ns of setup uncertainty.
+
+1. Floorplan and placement (run T4)
+===================================
+
+The floorplan script derives the die from the partition's LEF. With the
+widened partition (1,836.00 x 1,077.30 um) the die is 3,750.72 x
+2,400.30 um (1.56:1), the band 196.56 um high and the channel 38.40 um
+wide. The top's own cells need 159.8 um of band height.
+
+.. code-block:: text
+
+   die_um                  3750.72    2400.30
+   band_y_um               1103.76    1300.32
+   channel_x_um            1856.16    1894.56
+   own_cell_area_um2        271699
+
+Placement met setup with ideal clocks (+0.17 ns), and the tree stage met
+setup and hold after its repair (+0.11 ns and +0.10 ns, placement
+parasitics). Global routing converged without overflow and met setup
+within 10 ps on its own parasitics. The 1,434 diodes beside the
+partitions' pins and the gates they drive went in before it.
+
+2. Clock tree
+=============
+
+The trunk, band branches and balancing rounds of the tree stage are those
+of the earlier top-level clock record. Against the routed partition's
+slow view (its registers 1.633 to 2.222 ns after its ``clk`` pin) the
+stage balanced the top's registers to the partitions' and centred the
+whole range in the window:
+
+.. code-block:: text
+
+   cts: round 1, 427 stages added, top 3.487, partitions 2.929 ns
+   cts: round 6, 6 stages added, top 3.709, partitions 3.628 ns
+   cts: 4 common stages of sg13g2_buf_2, insertion centred at 4.716 ns
+   partition registers               4.415    5.018
+   skew                              0.603   limit 0.70
+
+3. Routing and the first extraction
+===================================
+
+Detailed routing ended with no violation and no antenna error after two
+diode rounds (2,177 s). The first extracted timing showed the top's
+registers 0.8 ns early. The cause was the SPEF, not the tree: the trunk's
+nets carry the names of the buffers that drive them, and the reader took
+``clock_west_1_0:46`` for a pin of the instance ``clock_west_1_0`` and
+dropped those nets' parasitics.
+
+.. code-block:: text
+
+   Warning 1652: build/tororo_corr/6_final_slow.spef line 72249, pin clock_west_1_0:46 not found.
+
+The final stage now renames every net that shares an instance's name (594
+nets) before any view is written. The flat checks' netlist also lacked the
+partition diodes, whose pins the extracted nets reach, and 201 nets lost
+their parasitics there; the check now reads a netlist that keeps them.
+With both fixes the flat clock check read the tree 21 ps short of the
+window:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.379 max 4.994 mean 4.671 ns, skew 0.616 ns
+   clock_tree:   top        3194 sinks, 4.405 to 4.684 ns
+
+The extracted timing also missed setup by 0.513 ns, on the merge's
+serializer clock-gate enable behind an ``sg13g2_nand3_1`` driving 0.198 pF
+(slew 2.66 ns), missed hold by 0.114 ns on scan outputs, and listed 125
+slew and capacitance misses, most on nets to the partition diodes. No
+repair had run after routing.
+
+4. Repair on the routed database
+================================
+
+A new stage, ``5_3_eco``, extracts the routed database, then
+
+- resizes the common stages between ``clk`` and the trunk, without new
+  wires, to bring the middle of the insertion range to 4.705 ns by the
+  views (45 ps below the window's middle, the offset that flat timing
+  read against the views in run T4): one ``sg13g2_buf_2`` became
+  ``sg13g2_buf_1`` and one ``sg13g2_buf_8``;
+- repairs slew, capacitance, setup and hold on the extracted parasitics
+  in both modes;
+- routes the top again in full.
+
+An incremental route of only the changed nets failed twice, and the
+stage routes everything instead. With the partitions blocked, the
+incremental global route stopped on a dump bit, and without the blockages
+the detailed router read back wires that end on off-grid partition pins
+as diagonal:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net dmp_data\[629\]: heap underflow during 3D maze routing.
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1563.36, 1099.98) end=(1564.32, 1105.02), layer Metal2 on net smp_data\[188\]
+
+The first full reroute (run T5) left 18 setup misses down to -0.325 ns,
+all on the 24-bit ``blanked_count`` from ``u_ingest.blank_event``. A fanout
+buffer that the repair had estimated from placement drove 0.203 pF once the
+net went round the band's centre. The stage now repairs a second time on
+the new global route's parasitics before detailed routing (run T6). That
+repair read the same path at +0.051 ns, and its extraction still at
+-0.293 ns: the buffer (``fanout7492``, an ``sg13g2_buf_1``) drives loads
+640 um apart, and the global route's parasitics read the path 0.34 ns
+better than the extraction.
+
+.. code-block:: text
+
+   Slack at the new global route, after its repair (ns)
+   func     slow   setup    0.051  tns      0.000  failing     0   hold    0.127
+   func     fast   setup    1.835  tns      0.000  failing     0   hold    0.050
+
+Run T7 gave that repair 0.35 ns of setup and 0.10 ns of hold in hand. Its
+first detailed route ended clean, but the reroute after its antenna
+diodes stayed in its third guide-tile pass with 86 violations for 50
+minutes, and the run was stopped. The committed stage keeps the margins
+of run T6 (0.05 ns for setup and hold in both repairs).
+
+.. table:: Top level after routing, extracted
+
+   =============================  ===========  ===========  ===========
+   Figure                         T4           T5           T6
+   =============================  ===========  ===========  ===========
+   Setup slack, slow (ns)         -0.513       -0.325       -0.293
+   Failing setup endpoints        2            18           16
+   Hold slack, fast (ns)          -0.114       -0.036       -0.049
+   Slew and capacitance misses    125          -            2
+   Insertion by the views (ns)    4.332-4.951  4.395-5.017  4.398-5.022
+   =============================  ===========  ===========  ===========
+
+The T4 and T5 figures are the flow's own extracted reports. The T6 setup
+and hold figures are the flow's too; the sign-off run on the same
+database read hold at -0.002 ns inside the top and -0.026 ns at
+``scan_out[29]``, and two nets over 300 fF, so its capacitance figure is
+the sign-off's.
+
+5. Resizing on the routed database (run T8)
+===========================================
+
+A last stage, ``5_4_size``, reads the extraction of run T6 from a session
+of its own and lets the resizer only size cells up, so that no new cell
+needs a global route. It resized one cell and closed the counter's paths
+by its own estimate:
+
+.. code-block:: text
+
+   19* |       0 |       1 |        0 |      0 |     0 |    +0.0% |    0.151 |        0.0 |        0.0 |     18 | blanked_count\[0\]$_SDFF_PN0_/D
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+
+The resized cell's nets, and every net that reaches a partition pin or a
+die port (1,671 in all), are routed again on their stored guides. The
+first attempt extracted the database in the same session, which drops
+the router's patches, and its detailed route began with 181,734
+violations (35,516 of them Metal2 minimum area) and was stopped. With the
+extraction read from a file the route ended with none after nine
+passes.
+
+The final stage and the GDS of run T8 were run by hand from the
+committed scripts, in a copy of the build folder, while the whole
+sign-off of run T6 still held the build folder's files. ``signoff run
+--only slack,electrical,antenna,routing,parasitics,corners,equiv,
+placement,structure,clocks`` on it then read:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 10 s
+   PASS  equiv        6 of 6 items passed, 35 s
+   OPEN  electrical   17 of 19 items passed, 46 s
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst input5178/X 320.8 fF (at most 300)
+   FAIL  slack        26 of 31 items passed, 46 s
+         fail pending/setup/*: nothing fails under the pending row tororo_corr:slack:setup/*: remove the row
+         fail output_hold/func/fast_1p32V_m40C: -0.023506 ns (at least 0), u_merge.capture[760]$_DFF_P_/Q to scan_out[29]
+         fail hold/func/fast_1p32V_m40C: -0.008981 ns (at least 0), u_merge.serial_word[123]$_DFF_P_/Q to stray_count[27]$_SDFF_PN0_/SCD
+   PASS  routing      6 of 6 items passed, 62 s
+   figures: setup_slack_ns=0.1606 hold_slack_ns=-0.023509
+
+Setup now passes (+0.161 ns). The two hold misses and the two nets over
+300 fF remain, and the setup row was then removed from the pending list.
+DRC, LVS, IR, power, gate-level simulation and the rest were not run on
+run T8; they passed on run T6 (section 6), whose layout differs only in
+the resized cell and the 1,671 rerouted nets.
+
+6. Sign-off of run T6
+=====================
+
+SIGNOFF_T6

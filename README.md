@@ -8,12 +8,19 @@ and accumulates them into eight pulse-phase bins per channel. The top level
 `tororo_corr` holds four instances of the hardened partition `corr_part`
 and 16 SRAM macros.
 
-![Routed partition corr_part](runs/pictures/corr_part_route.png)
+![Routed top level tororo_corr](runs/pictures/top_route.png)
 
-**Status: not signed off.** Both levels are placed at full size on their
-designed floorplans. The partition has been routed and run through the
-whole sign-off, which it fails on one setup endpoint and one slew pin; the top level has not been
-routed. The open items are listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed at full size, with GDS.
+The partition's whole `signoff run` (run P12) is OPEN: it passes every
+check but its mutant draw (25 of 30 caught, bar 85%). The assembled top's
+whole run (run T6) passes DRC, LVS, IR, routing, antennas, equivalence,
+gate-level simulation and the rest, and misses setup, hold and the
+capacitance limit on two nets. A last resizing stage on that database
+(run T8, checked by sign-off's timing, electrical and routing checks
+alone) meets setup with +0.161 ns and leaves two hold misses of 9 and
+24 ps and the two nets over 300 fF. The project's clock-tree and scan
+checks pass across both levels; flat timing fails. Every open item is in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -23,43 +30,71 @@ results. Each figure names the run that made it; the runs are described in
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | Partition routed: setup -0.028 ns (1 of 6,814 endpoints), hold +0.026 ns | P10, `signoff run` on the routed partition |
-| Placed timing, both levels | WNS no worse than -0.42 ns | Partition -0.23 ns on the widened outline (pins over 300 um, density 0.50); top +0.21 ns (on the first partition outline) | P10, T2 |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.020 ns, hold +0.042 ns (fast corner), both modes | P12, `signoff run` |
+| Clock, top level | as above | setup +0.161 ns; hold -0.009 ns on one scan input and -0.024 ns at `scan_out[29]` (missed) | T8, `signoff run --only slack,...` |
+| Flat timing, both levels | no negative slack, partition ports within budget | slow setup -0.293 ns, fast hold -0.092 ns, 79 of 2,848 port checks over budget (missed; run T8 not measured) | T6 and P12, `make check-flat CHECK_STAGE=6_final` |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
-| Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P7 |
-| Top-level own cells | about 13,000 (ceiling 26,000) | 6,628 logic cells, 7,398 in all, 3,194 flops | T2 |
-| Partition utilization | 53% | 54.3% routed | P10 |
-| Die aspect | about 1.6:1 | 1.58:1 planned with the widened partition; the placed top is still 1.32:1 on the first outline | P6, T2 |
-| Channels between partitions | at most 40 um | 38.4 um | T2 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.65 to 6.68 ns, skew 2.03 ns (missed) | `make check-clock` at 4_cts |
-| Partition clock | (part of the above) | latency 2.33 ns mean, skew 0.59 ns; macros clocked 0.13 to 0.18 ns before their read registers | P10 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.08%; top not analysed | P10 |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes | `make check-scan` |
-| DRC, LVS | no marker | partition: DRC and LVS pass; top not assembled | P10 |
-| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 | `make ci` |
+| Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
+| Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12 |
+| Top-level own cells | about 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6 |
+| Partition utilization | 53% | 54.4% routed (missed by 1.4 points) | P12, `make check-part-final` |
+| Die | about 1.6:1 | 3,750.72 x 2,400.30 um (1.56:1) | T6 |
+| Channels between partitions | at most 40 um | 38.4 um | T6 |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.444 to 5.066 ns, skew 0.622 ns; macros clocked 0.126 to 0.168 ns before their read registers | T6 and P12, `make check-clock CLOCK_STAGE=6_final` |
+| Partition clock | (part of the above) | latency 2.33 ns mean from its pin, skew 0.589 ns | P12 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.08%, top 0.80% | P12, T6 |
+| Power | (no target) | partition 23.7 mW, whole chip 116.1 mW in the workload run | P12, T6 |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes on the final databases | `make check-scan CHECK_STAGE=6_final` |
+| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P12, T6 |
+| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) | `make ci`, P12 |
 
-Figures of the bench, coverage and mutants come from commit 1a7361b and
-its CI run. Figures of the routed partition come from run P10, whose database was
-built at 21:51 on 2026-12-23 from the flow of commit 81a911d
-(runs/corr_part_route.rst, runs/corr_part_signoff_2.rst).
+Figures of runs P12, T6 and T8 come from databases built on 2026-12-24 and
+from the `signoff run` of each (`runs/corr_part_eco.rst`,
+`runs/top_route.rst`). Run P12 is the committed partition flow. Run T6 is
+the committed top flow up to its repair stage, and run T8 adds the
+resizing stage; its final stage and GDS were run by hand from the
+committed scripts. The bench, coverage and mutant figures come from the
+same sign-off runs and from CI.
+
+## RTL freeze and outlines
+
+The RTL is frozen. It has not changed since commit 0d66a6e, and a change
+from here on is made as an ECO on the routed databases. The outlines are
+the partition's 1,836.00 x 1,077.30 um (core 1,826.40 x 1,069.74 um, pins
+on the bottom edge from 1,527.3 to 1,826.5 um) and the top's die of
+3,750.72 x 2,400.30 um with the four instances `u_part0` (R0, north-west),
+`u_part1` (MY, north-east), `u_part2` (MX, south-west) and `u_part3`
+(R180, south-east) around a 196.56 um band and a 38.40 um channel.
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of both levels with its specification, reference
-model and testbench; the flow through placement of both levels on their
-designed floorplans within 5% of the period; CI with the bench, coverage
-and mutants; the partition's clock tree, routing, GDS and a whole sign-off
-run; the project's own checks for four-state reset, scan shift, flat timing
-and the clock tree.
+model and testbench; scan at both levels with the top's chains through the
+partitions' chains; the partition from synthesis to sign-off with its
+abstract and timing views; the top's floorplan, clock trunk and tree,
+routing, repair on the routed database and assembled GDS; the clock
+insertion window and skew through both levels; DRC, LVS and IR at both
+levels; CI; `make signoff`.
 
-Open, each with its figure in `signoff/pending`: the partition's last setup
-endpoint (-0.028 ns) and one macro input over its slew limit; the top level's clock trunk, which must tap the partitions
-early enough for the insertion window, and its routing, which overflowed
-at the band centre; the assembled GDS; flat timing against the partition
-budget; and the 1.6:1 die, which the top level has not yet been placed on.
-RTL freeze is not declared.
+Open, each with its figure in `signoff/pending`:
+
+- Top hold at the fast corner (run T8): -0.009 ns on one scan input and
+  -0.024 ns at `scan_out[29]`. Flat timing (run T6) reads -0.092 ns there
+  and 79 partition port checks over budget, mostly scan inputs of
+  `u_part1`, and its setup -0.293 ns, which run T8 repaired but flat
+  timing has not measured.
+- Run T8 has not had a whole sign-off run: DRC, LVS, IR and the rest
+  passed on run T6, whose layout differs in one resized cell and 1,671
+  rerouted nets.
+- Two stream nets over 300 fF, which reach all four partitions and their
+  diodes.
+- The partition's mutant draw (25 of 30): no legal input tells the
+  survivors from the design at the ports (*Tororo-CORR verification*,
+  section 6). Because the partition is open, the top's `levels` check is
+  open too.
+- Partition utilization 54.4% against 53%.
 
 ## Documents
 
@@ -90,6 +125,8 @@ changes.
 | `make ci` | The test command: sign-off `lock,design,bench,coverage,mutants` of the top, the four-state reset check, the partition flow through placement, `signoff run --early` on both levels, and the partition's floorplan and scan check |
 | `make place-part`, `make place-top` | Synthesis to detailed placement of one level |
 | `make cts-part`, `make route-part`, `make final-part` | Clock tree, routing and GDS of the partition |
-| `make checks` | Four-state reset simulation, scan shift, flat timing, clock tree |
+| `make route-top`, `make final-top` | Clock tree, routing, repair on the routed database and assembled GDS of the top |
+| `make checks` | Four-state reset simulation, scan shift, flat timing, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage) |
+| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks on the final databases; fails if any step fails |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
