@@ -193,4 +193,50 @@ the resized cell and the 1,671 rerouted nets.
 6. Sign-off of run T6
 =====================
 
-SIGNOFF_T6
+Two whole runs were made on the database of run T6. The first used a
+copy of the configuration that named the T6 files directly (03:19 to
+03:42). It passed DRC (862 KLayout rules, no marker, 1,295 s), LVS, IR
+(0.80%), power (116.1 mW for the chip in the workload run), gate-level
+simulation, the top's mutant draw and the rest. It failed equivalence
+and the RTL comparison on the 32 partition ``scan_in`` pins, which the
+top's chains drive only in the layout:
+
+.. code-block:: text
+
+   fail macros: 32 of 624 macro inputs differ from the synthesised netlist: u_part3/scan_in[0], ...
+
+The configuration now holds those pins at 0 next to ``scan_en``, and
+``--only equiv`` then passed. The second run, with the project's own
+configuration and ``--record`` (from 03:48), read setup, hold and
+capacitance as listed in the pending file and passed the other checks
+it finished. Its LVS ended in an error on the partition:
+
+.. code-block:: text
+
+   ERROR lvs          10 of 11 items passed, 4174 s
+         error inside/corr_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's own second sign-off run was emptying and rewriting its
+folder while the top's LVS looked for it. ``--only lvs`` was run again
+once the partition's run had ended (section 7).
+
+7. Where the top stands
+=======================
+
+``--only lvs`` with the project's configuration, run again after the
+partition's run had ended, passed:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 236 s
+         note: black boxes, not checked inside: corr_part (passed in .../build/signoff/corr_part/report.json)
+
+The second whole run's DRC had run for over 75 minutes at four cores
+when these records were written, against 22 minutes at six cores in the
+first run, and its verdict and record row are not part of them. The DRC
+figure of run T6 is therefore the first run's.
+
+The database of run T8 is the one the committed flow builds. Its setup
+passes; its two hold misses, the two nets over 300 fF and the partition's
+open mutant draw keep the top from sign-off. Neither a whole run on it
+nor ``runs/signoff.csv`` rows for the top exist yet.

@@ -12,10 +12,11 @@ and 16 SRAM macros.
 
 **Status: not signed off.** Both levels are routed at full size, with GDS.
 The partition's whole `signoff run` (run P12) is OPEN: it passes every
-check but its mutant draw (25 of 30 caught, bar 85%). The assembled top's
-whole run (run T6) passes DRC, LVS, IR, routing, antennas, equivalence,
-gate-level simulation and the rest, and misses setup, hold and the
-capacitance limit on two nets. A last resizing stage on that database
+check but its mutant draw (25 of 30 caught, bar 85%). On the assembled
+top of run T6, whole runs passed DRC, LVS, IR, routing, antennas,
+equivalence, gate-level simulation and the rest, and missed setup, hold
+and the capacitance limit on two nets (`runs/top_route.rst`, sections 6
+and 7, say which run gave which check). A last resizing stage on that database
 (run T8, checked by sign-off's timing, electrical and routing checks
 alone) meets setup with +0.161 ns and leaves two hold misses of 9 and
 24 ps and the two nets over 300 fF. The project's clock-tree and scan
