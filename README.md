@@ -15,8 +15,8 @@ The partition's whole `signoff run` (run P12) is OPEN: it passes every
 check but its mutant draw (25 of 30 caught, bar 85%). On the assembled
 top of run T6, whole runs passed DRC, LVS, IR, routing, antennas,
 equivalence, gate-level simulation and the rest, and missed setup, hold
-and the capacitance limit on two nets (`runs/top_route.rst`, sections 6
-and 7, say which run gave which check). A last resizing stage on that database
+and the capacitance limit on two nets (*Top level: placement, clock tree and
+routing*, sections 6 and 7, say which run gave which check). A last resizing stage on that database
 (run T8, checked by sign-off's timing, electrical and routing checks
 alone) meets setup with +0.161 ns and leaves two hold misses of 9 and
 24 ps and the two nets over 300 fF. The project's clock-tree and scan
@@ -52,8 +52,9 @@ results. Each figure names the run that made it; the runs are described in
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) | `make ci`, P12 |
 
 Figures of runs P12, T6 and T8 come from databases built on 2026-12-24 and
-from the `signoff run` of each (`runs/corr_part_eco.rst`,
-`runs/top_route.rst`). Run P12 is the committed partition flow. Run T6 is
+from the `signoff run` of each (*Partition: last repair on the routed
+database* and *Top level: placement, clock tree and routing*). Run P12
+is the committed partition flow. Run T6 is
 the committed top flow up to its repair stage, and run T8 adds the
 resizing stage; its final stage and GDS were run by hand from the
 committed scripts. The bench, coverage and mutant figures come from the
