@@ -187,7 +187,7 @@ include flow/$(TOP).mk
 # fails if any of them did.
 SIGNOFF_CHECKS := signoff-part signoff-top check-fourstate check-part-final \
                   check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
-                  check-clock:CLOCK_STAGE=6_final
+                  check-clock:CLOCK_STAGE=6_final check-antenna
 
 signoff:
 	$(MAKE) final-part

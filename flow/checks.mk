@@ -10,9 +10,9 @@ CHECK_LOGS     := build/checks/logs
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_STA      := sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-fourstate check-scan check-flat check-clock
+.PHONY: checks check-fourstate check-scan check-flat check-clock check-antenna
 
-checks: check-fourstate check-scan check-flat check-clock
+checks: check-fourstate check-scan check-flat check-clock check-antenna
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels at one stage
@@ -52,3 +52,9 @@ check-clock:
 	$(call check_views,$(CLOCK_STAGE))
 	set -o pipefail; env STAGE=$(CLOCK_STAGE) CORNER=$(CLOCK_CORNER) $(if $(CLOCK_WINDOW),CLOCK_WINDOW="$(CLOCK_WINDOW)") \
 	    $(CHECK_STA) tests/clock_tree.tcl | tee $(CHECK_LOGS)/clock_$(CLOCK_STAGE)_$(CLOCK_CORNER).log
+
+# The assembled top's GDS, read with a stricter copy of the kit's antenna
+# deck (about 15 minutes). ANTENNA_GDS picks another GDS.
+ANTENNA_GDS ?= build/tororo_corr/6_final.gds
+check-antenna:
+	tests/antenna_strict/run.sh $(ANTENNA_GDS) tororo_corr

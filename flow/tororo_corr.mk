@@ -101,9 +101,20 @@ build/$(TOP)/5_4_size.odb: build/$(TOP)/5_3_eco.odb build/$(TOP)/5_3_eco_slow.sp
 	    $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_size.tcl flow/scripts/reports.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_size.tcl
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_4_size.odb FORCE
+build/$(TOP)/5_4_size_slow.spef: build/$(TOP)/5_4_size.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_4_size_extract.log \
+	    build/$(TOP)/5_4_size.odb $(PART_VIEWS) $(TOP_COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$(TOP) STAGE=5_4_size $(OPENROAD) flow/scripts/extract.tcl
+
+build/$(TOP)/5_5_hold.odb: build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.spef FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_5_hold.log \
+	    build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.spef build/$(TOP)/5_4_size_fast.spef \
+	    $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_hold.tcl flow/scripts/reports.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_hold.tcl
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_5_hold.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/6_final.log \
-	    build/$(TOP)/5_4_size.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    build/$(TOP)/5_5_hold.odb $(PART_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/final.tcl
 
@@ -132,7 +143,7 @@ place-top: build/$(TOP)/3_place.odb build/$(TOP)/3_place.png
 
 cts-top: build/$(TOP)/4_cts.odb
 
-route-top: build/$(TOP)/5_4_size.odb
+route-top: build/$(TOP)/5_5_hold.odb
 
 final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
 

@@ -11,50 +11,66 @@ figure.
 
 .. table:: Runs
 
-   ===  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
-   Run  Level         Change                            Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
-   ===  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
-   P1   corr_part     First full RTL, PHASOR_BITS 8     placement     -0.28     -0.92     -0.61      -         -      -            corr_part_outline, corr_part_placement
-   P2   corr_part     PHASOR_BITS 7, multiply and sum   placement     -0.95     -1.93     -0.48      -         -      -            corr_part_placement
-                      in one stage
-   P3   corr_part     Rounding moved to the requantize  placement     -0.90     -146.7    -0.51      -         -      -            corr_part_placement
-                      stage; scan_en free in func
-   P4   corr_part     scan_en held at 0 in func         placement     -0.35     -9.70     -0.63      -         -      989,881      corr_part_placement
-   P5   corr_part     Clock tree, repair at both        clock tree    +0.011    0         +0.080     -         -      -            corr_part_placement
-                      corners (first outline)
-   P6   corr_part     Widened outline                   placement     -0.43     -1.93     -0.63      -         -      -            corr_part_outline
-   P6R  corr_part     Widened outline, routed           extracted     -0.345    -4.52     -0.043     0         -      1,062,105    corr_part_signoff_1
-   P7   corr_part     Routed again after repair         sign-off      -0.087    -0.39     -0.030     0         6      1,065,597    corr_part_signoff_1
-   P8   corr_part     Hold margin 0.15                  global route  -0.02     -0.04     +0.147     364       -      -            corr_part_route
-   P9   corr_part     Density 0.50, repair on           extracted     -0.011    -0.011    +0.010     0         0      1,061,462    corr_part_route
-                      extracted parasitics
-   P10  corr_part     Slew and capacitance margins in   sign-off      -0.028    -0.028    +0.026     0         0      1,061,571    corr_part_route, corr_part_signoff_2
-                      that repair
-   P11  corr_part     Last repair on the routed         extracted     -0.259    -1.248    +0.049     0         -      -            corr_part_eco
-                      database, new nets unestimated
-   P12  corr_part     Last repair, placement estimate   sign-off      +0.020    0         +0.042     0         0      1,062,141    corr_part_eco
-                      under the extraction
-   T1   tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
-   T2   tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
-   T3   tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
-   T4   tororo_corr   Widened partition's routed        extracted     -0.513    -0.532    -0.114     0         0      -            top_route
-                      views, routed
-   T5   tororo_corr   Repair on the extraction, full    extracted     -0.325    -4.179    -0.036     0         0      -            top_route
-                      reroute
-   T6   tororo_corr   Second repair at the new global   sign-off      -0.293    -3.281    -0.026     0         0      -            top_route
-                      route
-   T7   tororo_corr   That repair with 0.35 ns in hand  detailed      -         -         -          0         86     -            top_route
-                                                        route
-                                                        (stopped)
-   T8   tororo_corr   Resizing only on T6, reroute of   sign-off      +0.161    0         -0.024     0         0      -            top_route
-                      the changed and edge nets         (part)
-   ===  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
+   ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
+   Run   Level         Change                            Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
+   ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
+   P1    corr_part     First full RTL, PHASOR_BITS 8     placement     -0.28     -0.92     -0.61      -         -      -            corr_part_outline, corr_part_placement
+   P2    corr_part     PHASOR_BITS 7, multiply and sum   placement     -0.95     -1.93     -0.48      -         -      -            corr_part_placement
+                       in one stage
+   P3    corr_part     Rounding moved to the requantize  placement     -0.90     -146.7    -0.51      -         -      -            corr_part_placement
+                       stage; scan_en free in func
+   P4    corr_part     scan_en held at 0 in func         placement     -0.35     -9.70     -0.63      -         -      989,881      corr_part_placement
+   P5    corr_part     Clock tree, repair at both        clock tree    +0.011    0         +0.080     -         -      -            corr_part_placement
+                       corners (first outline)
+   P6    corr_part     Widened outline                   placement     -0.43     -1.93     -0.63      -         -      -            corr_part_outline
+   P6R   corr_part     Widened outline, routed           extracted     -0.345    -4.52     -0.043     0         -      1,062,105    corr_part_signoff_1
+   P7    corr_part     Routed again after repair         sign-off      -0.087    -0.39     -0.030     0         6      1,065,597    corr_part_signoff_1
+   P8    corr_part     Hold margin 0.15                  global route  -0.02     -0.04     +0.147     364       -      -            corr_part_route
+   P9    corr_part     Density 0.50, repair on           extracted     -0.011    -0.011    +0.010     0         0      1,061,462    corr_part_route
+                       extracted parasitics
+   P10   corr_part     Slew and capacitance margins in   sign-off      -0.028    -0.028    +0.026     0         0      1,061,571    corr_part_route, corr_part_signoff_2
+                       that repair
+   P11   corr_part     Last repair on the routed         extracted     -0.259    -1.248    +0.049     0         -      -            corr_part_eco
+                       database, new nets unestimated
+   P12   corr_part     Last repair, placement estimate   sign-off      +0.020    0         +0.042     0         0      1,062,141    corr_part_eco
+                       under the extraction
+   T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
+   T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
+   T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
+   T4    tororo_corr   Widened partition's routed        extracted     -0.513    -0.532    -0.114     0         0      -            top_route
+                       views, routed
+   T5    tororo_corr   Repair on the extraction, full    extracted     -0.325    -4.179    -0.036     0         0      -            top_route
+                       reroute
+   T6    tororo_corr   Second repair at the new global   sign-off      -0.293    -3.281    -0.026     0         0      -            top_route
+                       route
+   T7    tororo_corr   That repair with 0.35 ns in hand  detailed      -         -         -          0         86     -            top_route
+                                                         route
+                                                         (stopped)
+   T8    tororo_corr   Resizing only on T6, reroute of   sign-off      +0.161    0         -0.024     0         0      -            top_route
+                       the changed and edge nets         (part)
+   T9.1  tororo_corr   Hold stage on T8, edge nets       sign-off      -         -         -          0         0      -            top_route
+                       globally rerouted                 (part)
+   T9.2  tororo_corr   Edge nets kept on their guides    detailed      -         -         -          0         90     -            top_route
+                                                         route
+                                                         (stopped)
+   T9    tororo_corr   Only changed nets routed again    sign-off      +0.169    0         +0.037     0         0      -            top_route
+                                                         (part)
+   T9b   tororo_corr   Capacitance margin 35%            detailed      -         -         -          0         41     -            top_route
+                                                         route
+                                                         (stopped)
+   T10   tororo_corr   Antenna values in the partition   sign-off      -0.155    -0.294    +0.036     0         0      -            top_route
+                       abstract, top rebuilt             (part)
+   T10b  tororo_corr   Hold stage without sg13g2_buf_1   sign-off      +0.119    0         +0.036     0         0      -            top_route, check_antenna_strict
+   ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
 commit c242e92 and the new last-repair stage; up to that stage they
 repeated run P10 exactly. Runs T4 to T8 placed and routed the top on the
-partition views of run P12. Run T6 had a whole sign-off run; run T8 only
-the timing, electrical and routing checks. The area column of the top is left empty,
+partition views of run P12, and runs T9 to T10b on the same partition
+database with the views rewritten (run T10 added antenna values to its
+LEF). Runs T6 and T10b had whole sign-off runs; runs T8, T9, T9.1 and T10
+only the timing, electrical and routing checks. Run T10b is the committed
+top flow. The area column of the top is left empty,
 since its die holds the partitions.
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline

@@ -68,7 +68,17 @@ the flow) the check passes:
    clock_tree: PASS 6_final slow
 
 Every accumulator macro is clocked 0.126 to 0.168 ns ahead of the
-registers that capture its read data. The partition's own tree spans
+registers that capture its read data. On the final top of run T10b (same
+partition) it passes again:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.450 max 5.060 mean 4.739 ns, skew 0.610 ns
+   clock_tree:   top        3194 sinks, 4.489 to 4.754 ns
+   clock_tree:   u_part2    3231 sinks, 4.471 to 5.060 ns
+   clock_tree: PASS 6_final slow
+
+with the macros again 0.126 to 0.168 ns ahead. The partition's own tree spans
 0.589 ns of the 0.7 ns limit, and the top's registers sit inside the
 partitions' range.
 
@@ -80,6 +90,8 @@ partitions' range.
    Insertion delay, top sinks      4.4 to 5.1 ns    4.511 to 4.795
    Insertion delay, partitions     4.4 to 5.1 ns    4.444 to 5.066
    Skew over all sinks             0.7 ns           0.622
+   Insertion, all sinks (T10b)     4.4 to 5.1 ns    4.450 to 5.060
+   Skew over all sinks (T10b)      0.7 ns           0.610
    ==============================  ===============  ==============
 
 2. Seen to fail

@@ -29,31 +29,44 @@ negative WNS, a port worse than its budget, or a port left untimed.
 1. Results
 ==========
 
-The table gives the figures from both stages that exist. The 3_place
+The table gives the figures of every stage measured. The 3_place
 databases have no clock tree, so their clocks are ideal and their budget
 reference is the clock edge.
 
-.. table:: Flat timing, parasitics estimated from placement
+.. table:: Flat timing (3_place and 4_cts estimated from placement, 6_final extracted)
 
-   ========  ======  =========  ==========  ========  ==========  ===============
-   Stage     Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS    Ports over
-                     (ns)       (ns)        (ns)      (ns)        budget
-   ========  ======  =========  ==========  ========  ==========  ===============
-   3_place   slow    -0.348     -38.79      -0.631    -239.20     0 of 2,848
-   3_place   fast    +1.916     0.00        -0.418    -136.72     0 of 2,848
-   4_cts     slow    -1.404     -88.94      -1.397    -390.66     604 of 2,848
-   4_cts     fast    +1.211     0.00        -0.591    -187.39     604 of 2,848
-   6_final   slow    -0.293     -3.28       +0.048    0.00        5 of 2,848
-   6_final   fast    +1.924     0.00        -0.092    -0.33       79 of 2,848
-   ========  ======  =========  ==========  ========  ==========  ===============
+   ========  =====  ======  =========  ==========  ========  ==========  ===============
+   Stage     Top    Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS    Ports over
+             run            (ns)       (ns)        (ns)      (ns)        budget
+   ========  =====  ======  =========  ==========  ========  ==========  ===============
+   3_place   -      slow    -0.348     -38.79      -0.631    -239.20     0 of 2,848
+   3_place   -      fast    +1.916     0.00        -0.418    -136.72     0 of 2,848
+   4_cts     -      slow    -1.404     -88.94      -1.397    -390.66     604 of 2,848
+   4_cts     -      fast    +1.211     0.00        -0.591    -187.39     604 of 2,848
+   6_final   T6     slow    -0.293     -3.28       +0.048    0.00        5 of 2,848
+   6_final   T6     fast    +1.924     0.00        -0.092    -0.33       79 of 2,848
+   6_final   T10b   slow    -0.011     -0.015      +0.151    0.00        12 of 2,848
+   6_final   T10b   fast    +1.895     0.00        -0.012    -0.025      124 of 2,848
+   ========  =====  ======  =========  ==========  ========  ==========  ===============
 
-The 6_final rows are extracted (partition run P12, top run T6). Their
+The first two 6_final rows are extracted (partition run P12, top run T6). Their
 worst setup path is the top's own ``blanked_count`` counter, as in the
 top's sign-off run, and the worst hold path ends at ``scan_out[29]``
 (-0.092 ns flat, -0.026 ns through the partition's view). Of the 79 port
 checks over budget at the fast corner, the worst are the scan inputs of
 ``u_part1`` (-0.053 ns), which the view-based timing of the top does not
 see. The check fails, and the misses are listed as pending.
+
+The last two rows are the final top of run T10b (resizing and hold
+stages, antenna values in the partition's abstract) on the same
+partition. Setup fell from -0.293 to -0.011 ns and hold from -0.092 to
+-0.012 ns; sign-off, through the partitions' views, reads +0.119 and
++0.036 ns on that database. More port checks miss the budget at the fast
+corner (124, by up to 0.058 ns: 24 on ``u_part2``, mostly ``cfg_data``,
+and 9 ``scan_in`` pins of ``u_part1`` among them), since the hold stage
+closes hold against the views, which are not bounded by the budget. The
+check prints no worst path, so the endpoints of the two WNS figures were
+not read. It still fails, and stays listed as pending.
 
 At 3_place the worst setup path is the partition's accumulate loop
 (``u_accum.take_acc`` to ``u_accum.acc_word[96]``), and the worst hold path

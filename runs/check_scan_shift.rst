@@ -44,7 +44,7 @@ on the partition.
 2. Results
 ==========
 
-Both levels pass at every stage run, the final databases (partition run P12, top run T6) among them. The top run takes about 40 s.
+Both levels pass at every stage run, the final databases (partition run P12, top runs T6 and T10b) among them. The top run takes about 40 s.
 
 .. code-block:: text
 

@@ -220,8 +220,8 @@ The partition's own second sign-off run was emptying and rewriting its
 folder while the top's LVS looked for it. ``--only lvs`` was run again
 once the partition's run had ended (section 7).
 
-7. Where the top stands
-=======================
+7. State after run T8
+=====================
 
 ``--only lvs`` with the project's configuration, run again after the
 partition's run had ended, passed:
@@ -240,3 +240,132 @@ The database of run T8 is the one the committed flow builds. Its setup
 passes; its two hold misses, the two nets over 300 fF and the partition's
 open mutant draw keep the top from sign-off. Neither a whole run on it
 nor ``runs/signoff.csv`` rows for the top exist yet.
+
+8. Hold and capacitance repair on the resized top (run T9)
+==========================================================
+
+A new stage, ``5_5_hold``, loads the resized database of run T8 with its
+extraction (read from a session of its own), repairs capacitance with a
+margin of 20% and hold with 0.04 ns in both modes, places only the new
+cells with every other cell locked, and routes again only the nets that
+changed. It took three attempts.
+
+The first (run T9.1) destroyed the changed nets' wires, and those of every net at a
+partition pin or a die port as the resizing stage did, before ending the
+incremental global route. The global router then routed all 1,741 of
+them again around the others' usage, and two stream nets into
+``u_part1`` went from 15 and 17 guides to 56 and 51. Sign-off read:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst antenna_guard_677/A 7.717 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place4913/X 1542 fF (at most 600), place4891/X 1536 fF (at most 600)
+
+The second (run T9.2) destroyed the wires only after the global route had ended,
+and still routed the 1,741 nets again. The detailed router stayed in its
+sixth (guide-tile) pass at 90 violations for over 20 minutes and was
+stopped. A diagnostic run to the fifth pass left 75 violations (66 shorts
+and 9 spacing), all in the partitions' pin strips: x 1,550 to 1,600 um,
+y 1,260 to 1,310 um below ``u_part0`` and x 2,050 to 2,065 um,
+y 1,230 to 1,250 um below ``u_part1``, between the rerouted stream nets.
+A second diagnostic routed only the 46 changed nets of a hold-only repair
+and kept every other wire: the router read the kept wires without the
+DRT-1010 error that had led the resizing stage to reroute them, and
+ended its fifth pass with one violation.
+
+The stage now routes only the changed nets (79 in run T9, on the resized
+database of run T8: 18 buffers for
+capacitance and fanout on 35 nets, 23 hold buffers; no violation after
+seven passes, 1,110 s for the stage). Sign-off's timing, electrical and
+routing checks on its final database:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 32 items passed
+         fail pending/hold/*: nothing fails under the pending row tororo_corr:slack:hold/*: remove the row
+         fail pending/output_hold/*: nothing fails under the pending row tororo_corr:slack:output_hold/*: remove the row
+   OPEN  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input5164/X 302 fF (at most 300)
+   figures: setup_slack_ns=0.16871 hold_slack_ns=0.037228
+
+Both hold misses were closed. One stream input buffer, ``input5164``
+(``sg13g2_buf_1`` driving a 1,300 um net to one flop), read 302 fF: the
+stage's session had timed it at 0.22 pF. A margin of 35% (run T9b)
+buffered 43 nets near the partitions' pins, and its detailed route stayed
+at 41 violations in the fifth pass; it was stopped and the committed
+margin is 20%.
+
+9. Antenna values in the partition's abstract (run T10)
+=======================================================
+
+The sign-off run on run T8 noted that the partition's inputs were not
+checked for antennas:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+         note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of corr_part
+
+The project's strict antenna check (*Check: strict antenna reading of the
+assembled GDS*) read 13 gates over the kit's limit in the GDS of run T6,
+up to a cumulative ratio of 378 on Metal4. Eight are gates inside a
+partition within 60 um of its pin edge, whose nets the top's router had
+reached on long Metal4 wires while the top's antenna repair saw no gate
+at the pin; these read 205 to 378. The other five, three deep inside the
+partitions and two top cells in the band, read 200.2 to 208.3. The abstract script now gives each of the
+partition's 357 signal pins the gate area of the cells that its net
+reaches inside and the diffusion area of its drivers and diodes, read
+from the kit's and the memories' LEFs. The partition's own short wire
+from pin to first cell is not given.
+
+With those values the top's global-route repair saw more nets (36
+violations at its first round, against 28 in run T6) and added 51
+jumpers and 7 diodes. Run T10 rebuilt the top from the floorplan on the
+new LEF. Its first resizing stage rerouted every net at a partition pin
+or die port as before, and its detailed route stayed at 79 violations in
+the guide-tile pass for over 30 minutes; it was stopped, and the resizing
+stage now routes only the resized cell's nets, as the hold stage does
+(186 s). Its report counts no net routed again, since the loop found no
+wire left on the resized cell's nets; the detailed router routed them
+(966 violations after its first pass, none after its third). Its hold stage's capacitance repair added an ``sg13g2_buf_1``
+for fanout that drove 294 fF once routed:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.15537 ns (at least 0), u_merge.serial_index[1]$_SDFFE_PP0P_/Q to u_merge.send_data[53]$_DFF_P_/D; 2 of 7025 endpoints miss
+
+The hold stage now leaves ``sg13g2_buf_1`` out of its repairs (run T10b).
+
+.. table:: Top level, last stages of run T10 (flow's own extracted reports)
+
+   ======================================  ===========  ===========
+   Figure                                  T6           T10
+   ======================================  ===========  ===========
+   Setup after first route, slow (ns)      -0.513       -0.058
+   Setup before resizing, slow (ns)        -0.293       -0.264
+   Setup before the hold stage, slow (ns)  +0.161       +0.114
+   Hold before the hold stage, fast (ns)   -0.047       -0.011
+   Cells added by the hold stage           -            29
+   Nets routed again by the hold stage     -            53
+   ======================================  ===========  ===========
+
+The T6 column's last two rows are run T8's (the hold stage ran on it as
+run T9).
+
+10. Where the top stands
+========================
+
+Sign-off's timing, electrical and routing checks on run T10b:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        30 of 32 items passed
+         fail pending/hold/*: nothing fails under the pending row tororo_corr:slack:hold/*: remove the row
+         fail pending/output_hold/*: nothing fails under the pending row tororo_corr:slack:output_hold/*: remove the row
+   FAIL  electrical   19 of 20 items passed
+         fail pending/capacitance/*: nothing fails under the pending row tororo_corr:electrical:capacitance/*: remove the row
+   figures: setup_slack_ns=0.11929 hold_slack_ns=0.03622
+
+The antenna check now covers the partitions' inputs. The three pending
+rows were removed, and the whole sign-off run followed (section 11).

@@ -105,3 +105,116 @@ if {[llength $covered]} {
         next to it, e.g. [lindex $covered 0]"
 }
 puts "Abstract LEF: $pins pins, [llength $obstructions] obstruction rectangles, every signal pin free at the die edge"
+
+# ----------------------------------------------------------------------------
+# Antenna values of the signal pins
+# ----------------------------------------------------------------------------
+# write_abstract_lef gives no antenna values, so the top's antenna repair and
+# sign-off would not see the partition's gates behind its inputs, and the
+# top's wires could break the rule on them in the GDS. Each signal pin gets
+# the gate area of the cells that its net reaches inside the partition and
+# the diffusion area of its drivers and diodes, from the kit's and the
+# memories' LEFs. The partition's own wire on the net is not given: its own
+# antenna check covers it, and the first cell stands near the pin.
+proc lef_antenna_areas {files} {
+    set areas {}
+    foreach file $files {
+        set channel [open $file]
+        set macro ""
+        set pin ""
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+                set pin ""
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin} {
+                set pin ""
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([\d.eE+-]+)} $line -> kind value]} {
+                set key [list $macro $pin $kind]
+                if {![dict exists $areas $key] || [dict get $areas $key] < $value} {
+                    dict set areas $key $value
+                }
+            }
+        }
+        close $channel
+    }
+    return $areas
+}
+
+set lef_files [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach macro [dict get $spec macros] {
+    lappend lef_files [macro_view $macro lef slow]
+}
+set kit_areas [lef_antenna_areas $lef_files]
+
+set pin_antenna {}
+set missing {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set mterm  [[$iterm getMTerm] getName]
+        foreach kind {GATE DIFF} {
+            set key [list [$master getName] $mterm $kind]
+            if {[dict exists $kit_areas $key]} {
+                if {$kind eq "GATE"} {
+                    set gate [expr {$gate + [dict get $kit_areas $key]}]
+                } else {
+                    set diff [expr {$diff + [dict get $kit_areas $key]}]
+                }
+            }
+        }
+    }
+    if {$gate == 0.0 && $diff == 0.0} {
+        lappend missing [$bterm getName]
+    }
+    dict set pin_antenna [$bterm getName] [list $gate $diff]
+}
+if {[llength $missing]} {
+    error "[llength $missing] signal pins reach no cell with antenna values, e.g. [lindex $missing 0]"
+}
+
+# The values go after each pin's USE line, on the layer of the pin's first
+# shape, in one pass over the lines.
+set pin_layer {}
+foreach shape $pin_shapes {
+    set name [lindex $shape 0]
+    if {![dict exists $pin_layer $name]} {
+        dict set pin_layer $name [lindex $shape 1]
+    }
+}
+set lines {}
+set pin ""
+set annotated 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    }
+    lappend lines $line
+    if {$pin ne "" && [regexp {^\s*USE\s+SIGNAL} $line] && [dict exists $pin_antenna $pin]} {
+        if {![dict exists $pin_layer $pin]} {
+            error "pin $pin has no shape in $out_dir/$design.lef"
+        }
+        set layer [dict get $pin_layer $pin]
+        lassign [dict get $pin_antenna $pin] gate diff
+        if {$diff > 0.0} {
+            lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
+        }
+        if {$gate > 0.0} {
+            lappend lines "    ANTENNAMODEL OXIDE1 ;"
+            lappend lines [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+        }
+        incr annotated
+    }
+}
+if {$annotated != [dict size $pin_antenna]} {
+    error "antenna values went on $annotated of [dict size $pin_antenna] signal pins"
+}
+set text [join $lines \n]
+set channel [open $out_dir/$design.lef w]
+puts -nonewline $channel $text
+close $channel
+puts "Abstract LEF: antenna values on $annotated signal pins"

@@ -82,18 +82,19 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The resized cells' nets are routed again on their guides. Wires that end
-# on an off-grid pin of a partition or a die port were read back as
-# diagonal (DRT-1010), so those nets are routed again too.
+# Only the resized cells' nets are routed again, on their guides. Routing
+# every net at a partition pin or a die port again as well stalled the
+# detailed router in the partitions' pin strips (79 violations left in its
+# guide-tile pass for over 30 minutes), and keeping their wires read back
+# without error.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    set reroute [llength [$net getBTerms]]
+    set reroute 0
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || $inst in $resized} {
+        if {[$iterm getInst] in $resized} {
             set reroute 1
         }
     }

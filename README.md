@@ -127,8 +127,8 @@ changes.
 | `make ci` | The test command: sign-off `lock,design,bench,coverage,mutants` of the top, the four-state reset check, the partition flow through placement, `signoff run --early` on both levels, and the partition's floorplan and scan check |
 | `make place-part`, `make place-top` | Synthesis to detailed placement of one level |
 | `make cts-part`, `make route-part`, `make final-part` | Clock tree, routing and GDS of the partition |
-| `make route-top`, `make final-top` | Clock tree, routing, repair on the routed database and assembled GDS of the top |
-| `make checks` | Four-state reset simulation, scan shift, flat timing, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage) |
+| `make route-top`, `make final-top` | Clock tree, routing, the repair, resizing and hold stages on the routed database, and the assembled GDS of the top |
+| `make checks` | Four-state reset simulation, scan shift, flat timing, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), and the strict antenna reading of the top's GDS (`make check-antenna`, `ANTENNA_GDS` picks the file) |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks on the final databases; fails if any step fails |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
