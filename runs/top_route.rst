@@ -369,3 +369,31 @@ Sign-off's timing, electrical and routing checks on run T10b:
 
 The antenna check now covers the partitions' inputs. The three pending
 rows were removed, and the whole sign-off run followed (section 11).
+
+11. Sign-off of run T10b
+========================
+
+A whole run with ``--record``, at six cores, on the database that the
+committed flow builds (1,134 s of it in DRC):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1134 s
+         note: black boxes, not checked inside: corr_part (passed in .../build/signoff/corr_part/report.json)
+         note: density was not checked
+   PASS  lvs          10 of 10 items passed, 302 s
+   PASS  ir           2 of 2 items passed, 311 s
+   PASS  slack        30 of 30 items passed, 59 s
+   PASS  electrical   19 of 19 items passed, 59 s
+   PASS  antenna      1 of 1 items passed, 34 s
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail corr_part: build/signoff/corr_part/report.json says OPEN [open: corr_part is OPEN on its mutant draw (25 of 30), which leaves the top open]
+   figures: ... power_mw=116.22 period_ns=8.33 setup_slack_ns=0.11929 hold_slack_ns=0.03622 timed_endpoints=14250 ...
+   SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+Every check of the top passes but ``levels``, which is open because the
+partition's own run is open on its mutant draw. IR drop reads 0.70% and
+0.62% on the two rails, against 1.5%. The figures are in
+``runs/signoff.csv``. The project's own checks on the same database:
+clock tree and scan shift pass; flat timing and the strict antenna
+reading fail (their records), and both are listed as pending.

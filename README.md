@@ -12,16 +12,14 @@ and 16 SRAM macros.
 
 **Status: not signed off.** Both levels are routed at full size, with GDS.
 The partition's whole `signoff run` (run P12) is OPEN: it passes every
-check but its mutant draw (25 of 30 caught, bar 85%). On the assembled
-top of run T6, whole runs passed DRC, LVS, IR, routing, antennas,
-equivalence, gate-level simulation and the rest, and missed setup, hold
-and the capacitance limit on two nets (*Top level: placement, clock tree and
-routing*, sections 6 and 7, say which run gave which check). A last resizing stage on that database
-(run T8, checked by sign-off's timing, electrical and routing checks
-alone) meets setup with +0.161 ns and leaves two hold misses of 9 and
-24 ps and the two nets over 300 fF. The project's clock-tree and scan
-checks pass across both levels; flat timing fails. Every open item is in
-`signoff/pending` with its figure and cause.
+check but its mutant draw (25 of 30 caught, bar 85%). The top's whole
+`signoff run` on the committed flow (run T10b) is OPEN with 29 checks
+passed, DRC, LVS, IR, timing, electrical and antennas among them; its only
+open check is `levels`, which follows the partition's open mutant draw.
+The project's clock-tree and scan checks pass across both levels; flat
+timing misses by 11 to 12 ps and on partition port budgets, and the
+strict antenna reading of the top's GDS finds 13 gates over the kit's
+limit. Every open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -32,8 +30,8 @@ results. Each figure names the run that made it; the runs are described in
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.020 ns, hold +0.042 ns (fast corner), both modes | P12, `signoff run` |
-| Clock, top level | as above | setup +0.161 ns; hold -0.009 ns on one scan input and -0.024 ns at `scan_out[29]` (missed) | T8, `signoff run --only slack,...` |
-| Flat timing, both levels | no negative slack, partition ports within budget | slow setup -0.293 ns, fast hold -0.092 ns, 79 of 2,848 port checks over budget (missed; run T8 not measured) | T6 and P12, `make check-flat CHECK_STAGE=6_final` |
+| Clock, top level | as above | setup +0.119 ns, hold +0.036 ns (fast corner), both modes | T10b, `signoff run` |
+| Flat timing, both levels | no negative slack, partition ports within budget | slow setup -0.011 ns, fast hold -0.012 ns; 12 (slow) and 124 (fast) of 2,848 port checks over budget, by up to 0.058 ns (missed) | T10b and P12, `make check-flat CHECK_STAGE=6_final` |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
@@ -43,22 +41,23 @@ results. Each figure names the run that made it; the runs are described in
 | Partition utilization | 53% | 54.4% routed (missed by 1.4 points) | P12, `make check-part-final` |
 | Die | about 1.6:1 | 3,750.72 x 2,400.30 um (1.56:1) | T6 |
 | Channels between partitions | at most 40 um | 38.4 um | T6 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.444 to 5.066 ns, skew 0.622 ns; macros clocked 0.126 to 0.168 ns before their read registers | T6 and P12, `make check-clock CLOCK_STAGE=6_final` |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.450 to 5.060 ns, skew 0.610 ns; macros clocked 0.126 to 0.168 ns before their read registers | T10b and P12, `make check-clock CLOCK_STAGE=6_final` |
 | Partition clock | (part of the above) | latency 2.33 ns mean from its pin, skew 0.589 ns | P12 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.08%, top 0.80% | P12, T6 |
-| Power | (no target) | partition 23.7 mW, whole chip 116.1 mW in the workload run | P12, T6 |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes on the final databases | `make check-scan CHECK_STAGE=6_final` |
-| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P12, T6 |
-| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) | `make ci`, P12 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.08%, top 0.70% | P12, T10b |
+| Power | (no target) | partition 23.7 mW, whole chip 116.2 mW in the workload run | P12, T10b |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes on the final databases | P12 and T10b, `make check-scan CHECK_STAGE=6_final` |
+| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P12, T10b |
+| Antennas | kit's limits | sign-off's check passes at both levels, the partitions' inputs included; the strict reading of the top's GDS finds 13 gates over a ratio of 200, up to 291.8 (missed) | P12, T10b, `make check-antenna` |
+| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) | `make ci`, P12, T10b |
 
-Figures of runs P12, T6 and T8 come from databases built on 2026-12-24 and
-from the `signoff run` of each (*Partition: last repair on the routed
-database* and *Top level: placement, clock tree and routing*). Run P12
-is the committed partition flow. Run T6 is
-the committed top flow up to its repair stage, and run T8 adds the
-resizing stage; its final stage and GDS were run by hand from the
-committed scripts. The bench, coverage and mutant figures come from the
-same sign-off runs and from CI.
+Figures of runs P12, T6 and T10b come from databases built on 2026-12-24
+and from the `signoff run` of each (*Partition: last repair on the routed
+database* and *Top level: placement, clock tree and routing*). Run P12 is
+the committed partition flow, and run T10b the committed top flow on it,
+with the partition's views rewritten with antenna values. The bench,
+coverage and mutant figures come from the same sign-off runs and from CI.
+The cell counts are those of runs T6 and P12; run T10b, whose repair
+stages added cells, was not counted again.
 
 ## RTL freeze and outlines
 
@@ -80,22 +79,26 @@ routing, repair on the routed database and assembled GDS; the clock
 insertion window and skew through both levels; DRC, LVS and IR at both
 levels; CI; `make signoff`.
 
+Closed in the latest runs: the top's hold at the fast corner, both
+capacitance misses, and the partitions' inputs in the antenna check (run
+T10b, whole `signoff run`).
+
 Open, each with its figure in `signoff/pending`:
 
-- Top hold at the fast corner (run T8): -0.009 ns on one scan input and
-  -0.024 ns at `scan_out[29]`. Flat timing (run T6) reads -0.092 ns there
-  and 79 partition port checks over budget, mostly scan inputs of
-  `u_part1`, and its setup -0.293 ns, which run T8 repaired but flat
-  timing has not measured.
-- Run T8 has not had a whole sign-off run: DRC, LVS, IR and the rest
-  passed on run T6, whose layout differs in one resized cell and 1,671
-  rerouted nets.
-- Two stream nets over 300 fF, which reach all four partitions and their
-  diodes.
 - The partition's mutant draw (25 of 30): no legal input tells the
   survivors from the design at the ports (*Tororo-CORR verification*,
   section 6). Because the partition is open, the top's `levels` check is
   open too.
+- Flat timing (run T10b): setup -0.011 ns at the slow corner and hold
+  -0.012 ns at the fast one, and 12 and 124 partition port checks over
+  budget at those corners,
+  mostly `cfg_data` of `u_part2` and scan inputs of `u_part1`. The top's
+  stages close timing against the partitions' views, which the budget
+  does not bound.
+- The strict antenna reading of the top's GDS (run T10b): 13 gates over a
+  cumulative ratio of 200, up to 291.8, ten of them inside a partition
+  near its pin edge. Sign-off's antenna check and the flow's pass them;
+  their nets were not traced.
 - Partition utilization 54.4% against 53%.
 
 ## Documents
