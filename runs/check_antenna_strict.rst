@@ -70,7 +70,12 @@ three deeper inside (at 208.3, 202.2 and 200.7). The flow's
 ``check_antennas`` and sign-off's antenna check pass the same layout, now
 with the partitions' inputs included. That suggests a diode that those
 checks count but that joins these gates only above the marked layer;
-which nets they are, and how their diodes are joined, was not traced. The miss
+which nets they are, and how their diodes are joined, was not traced.
+The partition pins nearest to the ten gates near a pin edge (4 to 33 um
+away) are inputs ``cfg_data`` of ``u_part1`` and ``u_part2``,
+``prd_phase`` and ``smp_data`` of ``u_part1``, and outputs ``dmp_data``
+of ``u_part1`` and ``u_part3``; that a gate belongs to its nearest pin's
+net was not confirmed. The miss
 is listed as pending.
 
 3. Not checked
