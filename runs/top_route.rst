@@ -397,3 +397,15 @@ partition's own run is open on its mutant draw. IR drop reads 0.70% and
 ``runs/signoff.csv``. The project's own checks on the same database:
 clock tree and scan shift pass; flat timing and the strict antenna
 reading fail (their records), and both are listed as pending.
+
+``make signoff`` on the committed files then rebuilt nothing (every stage
+up to date), ran ``signoff run`` on both levels and the project's checks,
+and failed, as the pending list expects:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF OPEN tororo_corr (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+   make signoff: failed: check-part-final check-flat check-antenna
+
+The four-state, scan shift and clock tree checks passed in the same run.
