@@ -10,9 +10,9 @@ CHECK_LOGS     := build/checks/logs
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_STA      := sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-fourstate check-scan check-flat check-clock check-antenna
+.PHONY: checks check-fourstate check-scan check-flat check-clock
 
-checks: check-fourstate check-scan check-flat check-clock check-antenna
+checks: check-fourstate check-scan check-flat check-clock
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels at one stage
@@ -38,13 +38,17 @@ check-scan:
 	tests/scan_shift/run.sh corr_part $(CHECK_STAGE)
 	tests/scan_shift/run.sh tororo_corr $(CHECK_STAGE)
 
-# One session a corner; both run before the verdict.
+# One session a mode and corner; every one runs before the verdict.
+FLAT_MODES     := func shift
+FLAT_CORNERS   := slow fast
 check-flat:
 	$(call check_views,$(CHECK_STAGE))
 	@set -o pipefail; status=0; \
-	for corner in slow fast; do \
-	    env STAGE=$(CHECK_STAGE) CORNER=$$corner $(CHECK_STA) tests/flat_timing.tcl \
-	        | tee $(CHECK_LOGS)/flat_$(CHECK_STAGE)_$$corner.log || status=1; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        env STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner $(CHECK_STA) tests/flat_timing.tcl \
+	            | tee $(CHECK_LOGS)/flat_$(CHECK_STAGE)_$${mode}_$$corner.log || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -52,9 +56,3 @@ check-clock:
 	$(call check_views,$(CLOCK_STAGE))
 	set -o pipefail; env STAGE=$(CLOCK_STAGE) CORNER=$(CLOCK_CORNER) $(if $(CLOCK_WINDOW),CLOCK_WINDOW="$(CLOCK_WINDOW)") \
 	    $(CHECK_STA) tests/clock_tree.tcl | tee $(CHECK_LOGS)/clock_$(CLOCK_STAGE)_$(CLOCK_CORNER).log
-
-# The assembled top's GDS, read with a stricter copy of the kit's antenna
-# deck (about 15 minutes). ANTENNA_GDS picks another GDS.
-ANTENNA_GDS ?= build/tororo_corr/6_final.gds
-check-antenna:
-	tests/antenna_strict/run.sh $(ANTENNA_GDS) tororo_corr

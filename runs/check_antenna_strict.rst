@@ -2,6 +2,14 @@
 Check: strict antenna reading of the assembled GDS
 ==================================================
 
+The check described below was withdrawn after run T10b, and its script
+is no longer in the project. It ran a run-time edited copy of the kit's
+antenna deck, which is a copy of a kit file, while sign-off's antenna
+check is the project's antenna check. The concern that it raised is now
+met in the layout: a diode beside every partition input pin, inside the
+partition and carried into its abstract's ``ANTENNADIFFAREA`` (run P13).
+The readings below stay as what was seen.
+
 The kit's antenna deck lets a diode protect a gate on every layer once
 any metal joins the two, and the partitions' abstracts hid their gates
 from the top's router. ``make check-antenna`` (``tests/antenna_strict/run.sh``)
