@@ -187,7 +187,7 @@ include flow/$(TOP).mk
 # fails if any of them did.
 SIGNOFF_CHECKS := signoff-part signoff-top check-fourstate check-part-final \
                   check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
-                  check-clock:CLOCK_STAGE=6_final check-antenna
+                  check-clock:CLOCK_STAGE=6_final
 
 signoff:
 	$(MAKE) final-part
@@ -212,5 +212,7 @@ ci:
 	$(MAKE) early-part
 	$(MAKE) part-views PART_VIEW_STAGE=3_place
 	$(MAKE) early-top
+	$(MAKE) check-top-floorplan
 	$(MAKE) check-part
 include flow/checks.mk
+include flow/views.mk

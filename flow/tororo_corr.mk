@@ -17,7 +17,7 @@ KIT_LEFS        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-.PHONY: synth-top floorplan-top place-top check-top early-top cts-top route-top \
+.PHONY: synth-top floorplan-top place-top check-top check-top-floorplan early-top cts-top route-top \
         final-top signoff-top
 
 # ----------------------------------------------------------------------------
@@ -148,7 +148,12 @@ route-top: build/$(TOP)/5_5_hold.odb
 final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
 
 check-top: build/$(TOP)/3_place.odb
-	$(OPENROAD) tests/check_floorplan_top.tcl
+	env DATABASE=build/$(TOP)/3_place.odb $(OPENROAD) tests/check_floorplan_top.tcl
+
+# The floorplan alone, on the power grid stage: the checks that need placed
+# cells are skipped there.
+check-top-floorplan: build/$(TOP)/2_3_pdn.odb
+	env DATABASE=build/$(TOP)/2_3_pdn.odb $(OPENROAD) tests/check_floorplan_top.tcl
 
 # The placed database by default; TOP_EARLY=build/tororo_corr/1_synth.v
 # judges the netlist where the top is not placed.

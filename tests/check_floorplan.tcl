@@ -98,6 +98,11 @@ verdict utilization_plan [expr {abs($planned - $target) <= 1.0}] \
     [format "%.1f%% with the allowance for clock, repair and hold buffers, target %.0f%% within 1 point" $planned $target]
 verdict utilization_placed [expr {$placed <= $planned}] \
     [format "%.1f%% placed, at most the planned %.1f%%" $placed $planned]
+# The routed partition holds the target within half a point.
+if {[string match *6_final* [file tail $database]]} {
+    verdict utilization_routed [expr {abs($placed - $target) <= 0.5}] \
+        [format "%.1f%% routed, target %.0f%% within half a point" $placed $target]
+}
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -4,11 +4,12 @@
 
 # Run from the project's root:
 #   openroad -no_init -exit tests/check_floorplan_top.tcl
-# CHECK_DB and CHECK_PART_CHAINS name other inputs.
+# DATABASE names another database than the placed one, and CHECK_PART_CHAINS
+# another report of the partition's chains.
 
 set database_file build/tororo_corr/3_place.odb
-if {[info exists ::env(CHECK_DB)]} {
-    set database_file $::env(CHECK_DB)
+if {[info exists ::env(DATABASE)]} {
+    set database_file $::env(DATABASE)
 }
 set part_chains_file build/corr_part/scan_chains.rpt
 if {[info exists ::env(CHECK_PART_CHAINS)]} {
@@ -17,6 +18,7 @@ if {[info exists ::env(CHECK_PART_CHAINS)]} {
 
 set passed 0
 set failed 0
+set skipped 0
 proc result {ok name detail} {
     global passed failed
     if {$ok} {
@@ -28,9 +30,15 @@ proc result {ok name detail} {
     }
 }
 
+proc skip {name reason} {
+    global skipped
+    incr skipped
+    puts "SKIP $name: $reason"
+}
+
 proc finish {} {
-    global passed failed
-    puts "check_floorplan_top: $passed passed, $failed failed"
+    global passed failed skipped
+    puts "check_floorplan_top: $passed passed, $failed failed, $skipped skipped"
     exit [expr {$failed > 0}]
 }
 
@@ -41,6 +49,11 @@ foreach file [list $database_file $part_chains_file flow/tororo_corr/settings.tc
         finish
     }
 }
+
+# Floorplan stages (2_1_floorplan, 2_2_scan, 2_3_pdn) hold the partitions,
+# pins and grid, but the top's own cells have no place and no chains yet.
+set floorplan_stage [regexp {(^|/)2_[^/]*\.odb$} $database_file]
+puts "check_floorplan_top: $database_file, [expr {$floorplan_stage ? {floorplan stage} : {placed stage}}]"
 
 source flow/tororo_corr/settings.tcl
 read_db $database_file
@@ -130,6 +143,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * \
                                        [ord::dbu_to_microns [$master getHeight]]}]
+    if {$floorplan_stage} continue
     set in_band [expr {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1}]
     set in_channel [expr {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1}]
     if {!$in_band && !$in_channel} {
@@ -139,7 +153,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result [expr {$outside == 0}] keepout/cells "$outside cells outside the band and channels"
+if {$floorplan_stage} {
+    skip keepout/cells "the top's cells are placed from global placement (3_1_gplace) on"
+} else {
+    result [expr {$outside == 0}] keepout/cells "$outside cells outside the band and channels"
+}
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -304,27 +322,35 @@ foreach inst [$block getInsts] {
 result [expr {[llength $open_supply] == 0}] supply/pins \
     "[llength $open_supply] supply pins off their net: [lrange $open_supply 0 4]"
 
+# Before placement the grid is checked alone, as the power grid stage does,
+# because every unplaced cell reads as an open supply pin.
+set grid_options [expr {$floorplan_stage ? {-floorplanning} : {}}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set ok [expr {$net ne "NULL" && [llength [$net getSWires]] > 0 && [llength [$net getBTerms]] > 0}]
-    if {$ok && [catch {check_power_grid -net $name} message]} {
+    if {$ok && [catch {check_power_grid -net $name {*}$grid_options} message]} {
         set ok 0
         puts "  $message"
     }
-    result $ok supply/$name "grid, block pins and check_power_grid"
+    result $ok supply/$name "grid, block pins and check_power_grid $grid_options"
 }
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        incr unplaced
+if {$floorplan_stage} {
+    skip placement/placed "the top's cells are placed from global placement (3_1_gplace) on"
+    skip placement/legal "check_placement needs placed cells"
+} else {
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            incr unplaced
+        }
     }
+    result [expr {$unplaced == 0}] placement/placed "$unplaced instances without a place"
+    result [expr {![catch {check_placement} message]}] placement/legal "check_placement $message"
 }
-result [expr {$unplaced == 0}] placement/placed "$unplaced instances without a place"
-result [expr {![catch {check_placement} message]}] placement/legal "check_placement $message"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -339,6 +365,14 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 result [expr {[dict size $lengths] == $partition_chains}] scan/partition_report \
     "[dict size $lengths] partition chains in $part_chains_file"
+
+if {$floorplan_stage} {
+    set reason "chains are stitched in placement order in global placement (3_1_gplace)"
+    foreach name {scan/chains scan/partition_chains scan/flops} {
+        skip $name $reason
+    }
+    finish
+}
 
 set scan_masters [dict values $scan_twins]
 set on_chain {}

@@ -2,8 +2,8 @@
 # flat_timing.tcl    Flat timing of the top and its four partitions
 # ============================================================================
 
-# Run from the project's root, one session a corner:
-#   env STAGE=3_place CORNER=slow sta -no_init -exit tests/flat_timing.tcl
+# Run from the project's root, one session a mode and corner:
+#   env STAGE=3_place MODE=func CORNER=slow sta -no_init -exit tests/flat_timing.tcl
 # The netlists come from tests/scan_shift/write_views.tcl, and so do the
 # parasitics unless the flow extracted its own. PART_SDC names another
 # source of the partition's budgets. Reports go to build/checks/flat/.
@@ -25,6 +25,13 @@ set stage $::env(STAGE)
 set corner slow
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
+}
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+    fail "MODE must be func or shift, not $mode"
 }
 
 set cell_libraries {
@@ -60,8 +67,8 @@ foreach level {corr_part tororo_corr} {
 }
 set part_spef    $spef(corr_part)
 set top_spef     $spef(tororo_corr)
-set top_sdc      flow/sdc/tororo_corr_func.sdc
-set part_sdc     flow/sdc/corr_part_func.sdc
+set top_sdc      flow/sdc/tororo_corr_$mode.sdc
+set part_sdc     flow/sdc/corr_part_$mode.sdc
 if {[info exists ::env(PART_SDC)]} {
     set part_sdc $::env(PART_SDC)
 }
@@ -73,7 +80,7 @@ foreach file [concat $libraries [list $part_netlist $part_spef $top_netlist $top
     }
 }
 
-set report_dir build/checks/flat/${stage}_$corner
+set report_dir build/checks/flat/${stage}_${mode}_$corner
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
@@ -181,12 +188,28 @@ proc ui {seconds} {
 foreach side {max min} check {setup hold} {
     set worst [ui [sta::worst_slack_cmd $side]]
     set total [ui [sta::total_negative_slack_cmd $side]]
-    set line [format "%-6s %-5s  WNS %8s ns  TNS %10s ns" $check $corner $worst $total]
+    set line [format "%-6s %-5s %-5s  WNS %8s ns  TNS %10s ns" $check $mode $corner $worst $total]
     puts "flat_timing: $line"
     puts $summary $line
     if {$worst < 0} {
         lappend failures "$check WNS $worst ns"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+foreach side {max min} check {setup hold} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        fail "no $check path is timed"
+    }
+    set end [lindex $ends 0]
+    set line [format "%-6s %-5s %-5s  worst %8s ns  from %s  to %s" $check $mode $corner \
+        [ui [$end slack]] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    puts "flat_timing: $line"
+    puts $summary $line
 }
 
 # ----------------------------------------------------------------------------
@@ -345,6 +368,28 @@ proc path_time {path field} {
     return $value
 }
 
+# The latest or earliest arrival that a clock launched. An input without a
+# delay at the top (scan_en where no case analysis holds it) arrives
+# unclocked, and such an arrival counts as none.
+proc clocked_arrival {vertex side} {
+    set found ""
+    foreach edge {rise fall} {
+        set iterator [$vertex path_iterator $edge $side]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[regexp {\munclocked\M} [$path tag]]} {
+                continue
+            }
+            set value [path_time $path arrival]
+            if {$value ne ""} {
+                set found [expr {$found eq "" ? $value : [tcl::mathfunc::$side $found $value]}]
+            }
+        }
+        $iterator finish
+    }
+    return $found
+}
+
 # An input is judged at the cells that it drives inside the partition, an
 # output at the cell that drives it. Each margin is positive where flat
 # timing is better than the budget.
@@ -354,6 +399,23 @@ puts $table [format "%-30s %-4s %-3s %9s %9s %9s  %s" port dir side flat budget 
 set worse {}
 set untimed {}
 set checked 0
+
+# Worst port of each pin group (the port name without its bit index). An
+# untimed port outranks any margin, and a margin outranks a held port.
+set groups {}
+proc note_group {instance port side margin} {
+    global groups
+    regsub {\[\d+\]$} $port {} group
+    set key [list $instance $group]
+    set rank [expr {$margin eq "untimed" ? 2 : [string is double -strict $margin] ? 1 : 0}]
+    if {[dict exists $groups $key $side]} {
+        lassign [dict get $groups $key $side] known_rank known
+        if {$known_rank > $rank || ($rank == 1 && $known_rank == 1 && $known <= $margin)} {
+            return
+        }
+    }
+    dict set groups $key $side [list $rank $margin $port]
+}
 
 foreach instance $partitions {
     set mean [dict get $means $instance]
@@ -373,6 +435,9 @@ foreach instance $partitions {
         }
         if {[llength $cells] == 0} {
             lappend untimed "$name (no cell inside)"
+            foreach side {max min} {
+                note_group $instance $port $side untimed
+            }
             continue
         }
 
@@ -385,7 +450,7 @@ foreach instance $partitions {
             foreach leaf $cells {
                 set vertex [lindex [$leaf vertices] 0]
                 if {$direction eq "input"} {
-                    set arrival [path_time [sta::vertex_worst_arrival_path $vertex $side] arrival]
+                    set arrival [clocked_arrival $vertex $side]
                     if {$arrival eq ""} {
                         continue
                     }
@@ -404,19 +469,23 @@ foreach instance $partitions {
                 }
                 set flat [expr {$flat eq "" ? $value : [tcl::mathfunc::$side $flat $value]}]
             }
-            # A port held by case analysis (scan_en in this mode) has no
-            # arrival and needs none.
+            # A port held by case analysis has no arrival and needs none. A
+            # port that is not held, such as scan_en in a mode without case
+            # analysis on it, is compared with its budget like the rest.
             if {$flat eq ""} {
                 set logic [sta::pin_sim_logic_value [lindex $cells 0]]
                 if {$logic in {0 1}} {
                     puts $table [format "%-30s %-4s %-3s %9s %9.3f %9s  %s" $name \
                         [string range $direction 0 2] $side - $budget - "held at $logic"]
+                    note_group $instance $port $side "held at $logic"
                 } else {
-                    lappend untimed "$name $side"
+                    lappend untimed "$name $side (not held, and no clocked arrival)"
+                    note_group $instance $port $side untimed
                 }
                 continue
             }
             set margin [expr {$side eq "max" ? $budget - $flat : $flat - $budget}]
+            note_group $instance $port $side $margin
             incr checked
             set note [expr {$margin < 0 ? "worse than budget" : ""}]
             puts $table [format "%-30s %-4s %-3s %9.3f %9.3f %9.3f  %s" $name \
@@ -429,10 +498,35 @@ foreach instance $partitions {
 }
 close $table
 
-set line [format "budget %-5s  %d port checks, %d worse than budget, %d untimed" \
-    $corner $checked [llength $worse] [llength $untimed]]
+set line [format "budget %-5s %-5s  %d port checks, %d worse than budget, %d untimed" \
+    $mode $corner $checked [llength $worse] [llength $untimed]]
 puts "flat_timing: $line"
 puts $summary $line
+
+# Worst port of each group
+set lines [list [format "%-8s %-12s %-24s %9s  %-24s %9s" \
+    instance group "max worst port" margin "min worst port" margin]]
+foreach key [lsort -dictionary [dict keys $groups]] {
+    lassign $key instance group
+    set columns {}
+    foreach side {max min} {
+        if {![dict exists $groups $key $side]} {
+            lappend columns - -
+            continue
+        }
+        lassign [dict get $groups $key $side] rank margin port
+        if {$rank == 1} {
+            lappend columns $port [format %.3f $margin]
+        } else {
+            lappend columns "$port $margin" -
+        }
+    }
+    lappend lines [format "%-8s %-12s %-24s %9s  %-24s %9s" $instance $group {*}$columns]
+}
+foreach line $lines {
+    puts "flat_timing:   $line"
+    puts $summary "  $line"
+}
 foreach entry [lrange [lsort -real -index 0 $worse] 0 19] {
     lassign $entry margin name side flat budget
     set line [format "  %-30s %-3s flat %7.3f budget %7.3f margin %7.3f" $name $side $flat $budget $margin]
@@ -473,7 +567,7 @@ foreach side {max min} {
 # Verdict
 # ----------------------------------------------------------------------------
 if {[llength $failures] > 0} {
-    puts "flat_timing: FAIL $stage $corner: [join $failures {, }]"
+    puts "flat_timing: FAIL $stage $mode $corner: [join $failures {, }]"
     exit 1
 }
-puts "flat_timing: PASS $stage $corner"
+puts "flat_timing: PASS $stage $mode $corner"

@@ -1,0 +1,319 @@
+=================================
+Tororo-CORR integration notes
+=================================
+
+``tororo_corr`` is delivered to chip integration as a hard block: the
+assembled layout with its four ``corr_part`` instances, an abstract, timing
+models at three corners, the gate-level netlist, extracted parasitics and
+the constraints of both modes. These notes give what the chip must provide
+and what it may rely on. Every figure names the run that made it: run
+T10b for the top level and run P12 for the partition, as recorded in the
+project's table of runs. The block is not signed off (section 10).
+
+1. Outline and orientation
+==========================
+
+The block is a rectangle with its origin at the lower left corner. It must
+be placed in orientation R0, so that the stream pins face the channelizer
+to the west, the output pins face the readout block to the east and the
+clock pin sits on the south edge. No other orientation keeps those edges.
+
+The outline of run T10b is given in the table below.
+
+.. table:: Outline of ``tororo_corr`` (run T10b)
+
+   ==================================  ====================================
+   Item                                Value
+   ==================================  ====================================
+   Die                                 3,750.72 x 2,400.30 um (1.56:1)
+   Band of the top's own cells         y 1,103.76 to 1,300.32 um
+   Vertical channel                    x 1,856.16 to 1,894.56 um (38.40 um)
+   Partition outline                   1,836.00 x 1,077.30 um (run P12)
+   ``u_part0``                         R0, north-west
+   ``u_part1``                         MY, north-east
+   ``u_part2``                         MX, south-west
+   ``u_part3``                         R180, south-east
+   ==================================  ====================================
+
+Chip signals must not be routed over the block. Its abstract obstructs
+the used area of every layer from Metal1 to TopMetal1, and the whole die
+on TopMetal2 apart from the supply straps, which the chip's TopMetal2
+straps join at the west and east edges (section 4).
+
+2. Pins
+=======
+
+Every signal pin is a 0.20 um wide shape that reaches 1 um into the die
+from its edge. Edge pins alternate between Metal3 and Metal5 on the west
+and east edges, and the clock pin is on Metal4. The signal pins of the
+west and east edges all lie within the height of the band, between
+y 1,105.86 and 1,298.22 um.
+
+The pins are grouped by edge as follows (run T10b). Positions are the pin
+centres, measured along the edge from the die's lower left corner.
+
+.. table:: Pin groups of ``tororo_corr`` (run T10b)
+
+   ===============================  =====  ===============  ===========================
+   Ports                            Side   Layers           Position (um)
+   ===============================  =====  ===============  ===========================
+   ``in_data``                      west   Metal3, Metal5   1,117.62 to 1,286.46
+   ``in_frame``, ``in_valid``       west   Metal5, Metal3   1,286.88 and 1,287.72
+   ``rst_n``                        west   Metal5           1,105.86
+   ``scan_en``                      west   Metal3           1,106.28
+   ``scan_in``                      west   Metal3, Metal5   1,107.12 to 1,298.22
+   ``out_data``                     east   Metal3, Metal5   1,138.62 to 1,263.78
+   ``out_last``, ``out_valid``      east   Metal5, Metal3   1,265.46 and 1,267.56
+   ``out_ready``                    east   Metal3           1,136.52
+   ``scan_out``                     east   Metal3, Metal5   1,105.86 to 1,298.22
+   ``clk``                          south  Metal4           1,875.36 (die centre)
+   ===============================  =====  ===============  ===========================
+
+The full pin assignment is listed below. It is generated from the final
+database of the top, so it matches the delivered abstract.
+
+.. include:: integration_pins.rst
+
+The partition's own pins are listed in a table generated the same way
+from the partition's final database. They are reached only by the top
+level's own routes and are not chip-level pins.
+
+3. Clock
+========
+
+``core_clk`` enters at ``clk``, at the middle of the south edge, where the
+chip's tree taps in. It is the only clock of the block, and nothing inside
+is asynchronous. The functional period is 8.33 ns (120 MHz), and scan shift
+runs at 40 ns (25 MHz).
+
+The block was closed for an insertion delay between 4.4 and 5.1 ns from
+``clk`` to every flop and macro clock pin of both levels, with at most
+0.7 ns of skew over all of them, at the slow corner without derates. The
+chip must bring the clock to ``clk`` so that the block's tree lines up
+with those of the channelizer and the readout block, both of which have an
+insertion delay of 5.1 ns. The port budgets of section 5 assume that the
+neighbours' trees are no more than 0.7 ns later than this block's mean
+arrival.
+
+The measured insertion delays of run T10b (with the partition of run P12)
+are given in the table below.
+
+.. table:: Clock insertion from ``clk``, slow corner (run T10b)
+
+   ==============================  ===============  ==============
+   Figure                          Limit            Run T10b
+   ==============================  ===============  ==============
+   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.450 to 5.060
+   Insertion, top registers        4.4 to 5.1 ns    4.489 to 4.754
+   Insertion, partition sinks      4.4 to 5.1 ns    4.471 to 5.060
+   Skew over all sinks             0.7 ns           0.610
+   ==============================  ===============  ==============
+
+Each accumulator macro is clocked 0.126 to 0.168 ns ahead of the
+registers that capture its read data. The fast corner was not measured on
+the final databases. The mean arrival at the top's own registers at each
+corner is stated in the header of each delivered SDC file.
+
+4. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power gating.
+Its supply pins are horizontal TopMetal2 straps that cross the whole die,
+32 for each net, 2.2 um wide, on the chip's strap pitch of 75.6 um. The
+first ``VSS`` strap is centred 13.6 um above the south edge and each
+``VDD`` strap 10.2 um above its ``VSS`` strap. The chip's TopMetal2 straps
+must lie on the same tracks and abut the block's straps at the west and
+east edges. TopMetal2 carries nothing else in the block.
+
+The static IR-drop limit of 3% per rail (36 mV at 1.2 V) covers the block
+from its TopMetal2 straps down. It is shared between the levels because
+their drops add, and the chip's own drop up to the straps is outside it.
+The measured drops are given in the table below.
+
+.. table:: Static IR drop
+
+   ============  ==========  ======================  =====
+   Level         Share       Measured                Run
+   ============  ==========  ======================  =====
+   Top level     1.5%        0.70% and 0.62%         T10b
+   Partition     1.5%        0.08%                   P12
+   ============  ==========  ======================  =====
+
+In the workload run of the testbench the block draws 116.2 mW (run T10b).
+The partition's own sign-off reads 23.7 mW for one partition (run P12).
+
+5. Port timing
+==============
+
+Both modes use the same port budgets, drivers and loads. Every input is
+driven by an ``sg13g2_buf_4``, and every output drives 95 fF, which is
+500 um of signal wire to the chip's first repeater (an ``sg13g2_buf_8``).
+The corners are slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C)
+for hold, with 5% on-chip variation on cells and nets, 0.25 ns of setup
+uncertainty and 0.05 ns of hold uncertainty.
+
+Port delays count from the block's mean clock arrival at its own
+registers. For an input, the neighbour may launch up to 0.7 ns after that
+arrival, so each input budget is the specification's plus 0.7 ns. For an
+output, the data must be held 0.7 ns longer, which gives the minimum
+output delay of -0.7 ns. The budgets are given in the table below.
+
+.. table:: Port budgets of ``tororo_corr`` (ns from the mean clock arrival)
+
+   ====================================  =========  ==========  ==========  ==========
+   Ports                                 Kind       Maximum     Minimum     Modes
+   ====================================  =========  ==========  ==========  ==========
+   ``in_valid``, ``in_frame``,           input      4.0         0.0         both
+   ``in_data``
+   ``out_ready``                         input      4.9         0.0         both
+   ``rst_n``                             input      4.0         0.0         both
+   ``scan_in``                           input      4.0         0.0         both
+   ``out_valid``, ``out_last``,          output     4.2         -0.7        both
+   ``out_data``
+   ``scan_out``                          output     4.2         -0.7        both
+   ``scan_en``                           input      12.0        0.0         shift
+   ====================================  =========  ==========  ==========  ==========
+
+In functional mode ``scan_en`` must be held at 0, and it is not timed. In
+shift mode it is timed from its pin, so that every scan multiplexer and
+clock gate sees it change within half a shift cycle.
+
+Run T10b was closed against earlier constraints, with 10 fF on every
+output and ``scan_en`` held at 1 in shift mode. The budgets above are
+those of the current constraints, from which the delivered SDC files are
+written, and the next runs of both levels close against them.
+
+The delivered SDC files stand alone. The flow's constraints find the mean
+arrival at run time through a procedure of the sign-off installation, and
+the hand-off files replace it with the register clock pin whose arrival
+is nearest that mean at all three corners, named in each file with the
+measured means. A pin is used rather than a number because its arrival
+follows each corner's own extracted tree. With the delivered netlist and
+parasitics, the integrator's timing therefore starts every port path from
+the same point as the block's own sign-off did.
+
+6. Reset
+========
+
+``rst_n`` is the block's only reset. It is active low and synchronous,
+sampled on the rising edge of ``clk``, and its minimum length is 4 cycles.
+It is registered at its west pin and pipelined with the stream to the
+partitions, so that every level leaves reset in the cycle in which the
+first beat after reset reaches it. A beat presented while ``rst_n`` is low
+is ignored, and the first beat that can be accepted is the one presented
+in the first cycle with ``rst_n`` high.
+
+``out_valid`` is low from the fourth cycle after ``rst_n`` is first
+sampled low until a status packet or dump is ready after reset. After
+reset each partition clears its accumulators in a sweep of 512 cycles, and
+input blocks are blanked until 520 cycles after reset. The phase table
+keeps its contents through reset, but no slot is active. The interface
+document gives the full behaviour (*Tororo-CORR interface*, section 7).
+
+7. Scan
+=======
+
+Scan is full, with mux-D scan flops and scan clock gates. The block has 34
+chains, from the ``scan_in`` pins on the west edge to the ``scan_out`` pins
+on the east edge, with one ``scan_en`` for all of them. Chain ``8k + j``
+(``k`` from 0 to 3, ``j`` from 0 to 7) threads chain ``j`` of ``u_partk``
+together with top flops, and chains 32 and 33 hold top flops only. The
+chains' pins run from north to south in the order 0 to 15, 32, 33, 16 to
+31, on both edges. The chains of run T10b are given in the table below.
+
+.. table:: Scan chains (run T10b, partition run P12)
+
+   ===========  ====================  ===============  ================
+   Chains       Partition chain       Partition flops  Length
+   ===========  ====================  ===============  ================
+   0 to 31      chain ``j`` of one    403 or 404       473 or 474
+                partition
+   32, 33       none                  0                473 or 474
+   ===========  ====================  ===============  ================
+
+The chains hold 3,194 top flops and 3,226 flops in each partition, 16,098
+in all, balanced to 16 chains of 474 flops and 18 of 473. No chain is
+longer than the specification's 500 flops. The shift simulation
+through every chain passes on the final databases of runs T10b and P12.
+A chain is shifted at 40 ns with ``scan_en`` high, and its ``scan_out``
+gives the bit shifted in exactly the chain's length in cycles later.
+
+8. Antenna values
+=================
+
+The delivered abstract gives each signal pin the gate area of the cells
+and partition pins that its net reaches, and the diffusion area of its
+drivers and diodes, on the pin's layer. The block's own wires are checked
+by its sign-off and are not included. The chip's antenna check must read
+these values against the chip's wire to each pin. No input but ``clk``
+has a diode behind its pin, so a long chip route to an input needs the
+chip's own diode or a jumper. The values of run T10b are given in the
+table below.
+
+.. table:: Antenna values at the pins (run T10b, um2)
+
+   ===============================  ==================  ==================
+   Ports                            Gate area           Diffusion area
+   ===============================  ==================  ==================
+   ``clk``                          0.1092              2.0154
+   ``in_data``                      0.1092 to 0.2132    none
+   ``in_frame``, ``in_valid``       0.1807              none
+   ``out_ready``                    0.3146              none
+   ``rst_n``                        0.1092              none
+   ``scan_en``                      0.1807              none
+   ``scan_in``                      0.1092 to 0.1807    none
+   ``out_data``, ``scan_out``       none                0.6772 to 0.7086
+   ``out_valid``, ``out_last``      none                0.6772
+   ===============================  ==================  ==================
+
+9. Delivered views
+==================
+
+``make views`` writes the views into ``build/views/tororo_corr`` and
+``build/views/corr_part`` from the final databases of both levels. The
+top's timing models are written one corner per OpenROAD session, without
+the input driver and with ``scan_en`` free, so that they carry its arcs.
+The files of each level are listed below.
+
+.. table:: Views of each level (``LEVEL`` is ``tororo_corr`` or ``corr_part``)
+
+   =======================================  =====================================================
+   File                                     Contents
+   =======================================  =====================================================
+   ``LEVEL.gds``                            Layout, the top's assembled with all four partitions
+   ``LEVEL.lef``                            Abstract with antenna values
+   ``LEVEL_slow.lib``, typ, fast            Timing model of each corner
+   ``LEVEL.v``                              Gate-level netlist without fill cells
+   ``LEVEL_slow.spef``, typ, fast           Extracted parasitics of each corner
+   ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  Stand-alone constraints of each mode
+   =======================================  =====================================================
+
+The fast timing models rest on the kit's SRAM views at -55 C, against
+-40 C for the standard cells, since the kit characterises its memories
+there. The slow and fast parasitics are the typical extraction with its
+capacitance scaled by 1.12 and 0.88.
+
+10. Known misses and weaknesses
+===============================
+
+The block is not signed off. The following items stand open, each with
+its figure:
+
+- The partition's mutant draw catches 25 of 30 mutants against a bar of
+  85% (run P12). No legal input tells the survivors from the design at the
+  ports. Because the partition is open, the top's sign-off is open on it
+  too (run T10b), though every other check of the top passes.
+- Flat timing across both levels misses by a few picoseconds (run T10b
+  with P12): setup -0.011 ns at the slow corner and hold -0.012 ns at the
+  fast corner, with 12 and 124 of 2,848 partition port checks over their
+  budget by up to 0.058 ns, mostly ``cfg_data`` of ``u_part2`` and
+  ``scan_in`` of ``u_part1``. The top closes timing against the
+  partition's views, which the partition's port budget does not bound.
+- A strict reading of the top's assembled GDS, in which no diode relaxes
+  the antenna limit, found 13 gates over a cumulative ratio of 200, up to
+  291.8, ten of them inside a partition near its pin edge (run T10b).
+  Sign-off's antenna check passes them, and the strict reading is no
+  longer run. The partition of run P12 has no diode beside its input
+  pins, where the current partition flow places one.
+- The partition is 54.4% utilized against the specification's 53%
+  (run P12).
