@@ -230,12 +230,12 @@ The macros are the kit's. The BIST ports are tied off and ``A_DLY`` and
 
 .. table:: Memories of a partition
 
-   ================================  ============  ======  ==============  =============
-   Macro                             Use           Count   Size (um)       Read, slow
-   ================================  ============  ======  ==============  =============
-   RM_IHPSG13_2P_256x32_c2_bm_bist   Phase table   1       702.83 x 136.97 5.25 ns
-   RM_IHPSG13_1P_512x64_c2_bm_bist   Accumulator   3       784.48 x 191.34 6.42 ns
-   ================================  ============  ======  ==============  =============
+   ================================  ============  ======  ===============  =============
+   Macro                             Use           Count   Size (um)        Read, slow
+   ================================  ============  ======  ===============  =============
+   RM_IHPSG13_2P_256x32_c2_bm_bist   Phase table   1       702.83 x 136.97  5.25 ns
+   RM_IHPSG13_1P_512x64_c2_bm_bist   Accumulator   3       784.48 x 191.34  6.42 ns
+   ================================  ============  ======  ===============  =============
 
 All pins of both macros lie on one long edge, with data bits spread along
 its whole length. The two-port macro has no collision logic, so
@@ -255,21 +255,29 @@ Utilization is the area of standard cells and macros over the core area, as
 OpenROAD's ``report_design_area`` gives it. The partition core is sized for
 53% of its routed content. The macro area is 546,570 um2 (three
 accumulator macros of 150,102 um2 and the phase table of 96,266 um2). The
-cell area is taken from the first synthesis with every flop as a scan flop,
-plus an allowance for clock, hold and repair buffers.
+cell area is taken from the synthesis with every flop as a scan flop, plus
+22% of it for the clock tree and repair buffers and three delay cells on
+each of 300 macro inputs for hold. Both allowances are those that the routed
+partition of run P12 took (0.15 and 250 inputs were planned first, and that
+partition was routed at 54.4%). The routed partition must come to 53% within
+half a point. A diode (``sg13g2_antennanp``) stands beside every input pin
+inside the partition, so that a top route of any length to the pin is
+protected, and its diffusion area is given at the pin in the abstract.
 
 Two accumulator macros lie along the top edge with their pins facing down.
 The third accumulator macro and the phase table lie along the bottom edge,
 mirrored so that their pins face up. Logic fills the band between the two
 rows. All partition pins are on the bottom edge in a neck of about 150 um at
 the east end of the bottom row, next to the phase table. The bottom row and
-the neck set the width (784.48 + 702.83 um of macros and 150 um of neck),
-so the partition grows in height.
+the neck set the least width (784.48 + 702.83 um of macros and 160 um of
+neck). At the core area above, the width is chosen so that the top die,
+two partitions across and two high with the channel and the band, comes to
+1.6:1.
 
 7.2 Top level
 -------------
 
-The block is a rectangle of about 1.55:1, wider than tall. The top's own
+The block is a rectangle of about 1.6:1, wider than tall. The top's own
 logic is a horizontal band across the middle of the die, 150 to 200 um
 tall, from the stream pins on the west edge to the output pins on the east
 edge. The two north partitions sit above the band and the two south
@@ -311,6 +319,11 @@ pins and branches west and east along the band. The insertion delay from
 no later than the flops that capture their read data. The partition's own
 latency is measured first and the top's flops are balanced to it.
 
+Every output drives 95 fF, which is 500 um of signal wire (0.173 fF/um)
+to the chip's first repeater, an ``sg13g2_buf_8`` with 8 fF of input. The
+readout block is across the chip, so its path is repeated from there. Every
+input is driven by an ``sg13g2_buf_4``.
+
 The channelizer and readout trees both have an insertion delay of 5.1 ns.
 The port budgets of the block count from its own mean clock arrival, so they
 assume matched trees. The lower bound of 4.4 ns limits the mismatch to
@@ -318,15 +331,15 @@ assume matched trees. The lower bound of 4.4 ns limits the mismatch to
 
 .. table:: Top-level port budgets
 
-   ================================  ==============  ==========  ===========
-   Ports                             Specification   Setup (SDC) Hold (SDC)
-   ================================  ==============  ==========  ===========
-   ``in_valid``, ``in_frame``,       input 3.3 ns    4.0 ns      0.0 ns
+   ================================  ==============  ===========  ===========
+   Ports                             Specification   Setup (SDC)  Hold (SDC)
+   ================================  ==============  ===========  ===========
+   ``in_valid``, ``in_frame``,       input 3.3 ns    4.0 ns       0.0 ns
    ``in_data``
-   ``out_ready``                     input 4.2 ns    4.9 ns      0.0 ns
-   ``out_valid``, ``out_last``,      output 4.2 ns   4.2 ns      -0.7 ns
+   ``out_ready``                     input 4.2 ns    4.9 ns       0.0 ns
+   ``out_valid``, ``out_last``,      output 4.2 ns   4.2 ns       -0.7 ns
    ``out_data``
-   ================================  ==============  ==========  ===========
+   ================================  ==============  ===========  ===========
 
 For an input, the neighbour launches up to 0.7 ns after this block's mean
 arrival, so the setup budget grows by 0.7 ns. For an output, this block
@@ -351,7 +364,55 @@ Scan is full, with mux-D scan flops and scan clock gates
 chain plus at most (500 minus that chain's length) top flops. The remaining
 top flops form chains of their own, for 34 top chains in all. Chains run
 from the west ``scan_in`` pins to the east ``scan_out`` pins. In ``shift``
-mode ``scan_en`` is 1 and the clock period is 40 ns.
+mode the clock period is 40 ns and ``scan_en`` is timed from its pin. It
+must reach the top's pin within 12 ns of the block's mean clock arrival
+(minimum 0 ns), and it reaches each partition's pin within 20 ns, so every
+scan mux and clock gate sees it change within half a shift cycle. In
+functional operation ``scan_en`` is held at 0 and is not timed.
+
+8.4 Partition clock gates
+-------------------------
+
+Every partition register that does not load in every cycle is clocked
+through a ``clock_gate``, which passes the clock edge at the end of each
+cycle in which its enable is high. Each enable holds the reset term
+``!rst_n``, where ``rst_n`` is the partition's registered reset (``reset_n``
+of ``corr_part``), so every gate is open in every cycle of a partition reset.
+The enables and the cycles in which they are high outside reset are listed
+below. A sample beat is one that the top passes to the partitions, and its
+cycles are counted as in section 3.
+
+.. table:: Partition clock gates
+
+   =====================================  =================================================  ================================================
+   Gate                                   Enable                                             High outside reset
+   =====================================  =================================================  ================================================
+   ``u_phase.u_slot_gate``                ``slot_write || !rst_n``                           Cycle 3 of a ``CONTROL`` write
+   ``u_phase.u_phase_gate``               ``read_done || !rst_n``                            Cycle 4 of a sample beat
+   ``u_gate.g_offset[p].u_offset_gate``   ``(offset_write && config_pair == p) || !rst_n``   Cycle 3 of an offset write for pair p
+                                                                                             (p = 0 to 63)
+   ``u_gate.u_offset_stage_gate``         ``sample_valid || !rst_n``                         Cycle 3 of a sample beat
+   ``u_gate.u_bin_stage_gate``            ``offset_valid || !rst_n``                         Cycle 4 of a sample beat
+   ``u_rotate.u_shift_gate``              ``shift_write || !rst_n``                          Cycle 3 of a ``SHIFT`` write
+   ``u_rotate.u_delay1_gate``             ``sample_valid || !rst_n``                         Cycle 3 of a sample beat
+   ``u_rotate.u_delay2_gate``             ``delay1_valid || !rst_n``                         Cycle 4 of a sample beat
+   ``u_rotate.u_phasor_gate``             ``delay2_valid || !rst_n``                         Cycle 5 of a sample beat
+   ``u_rotate.u_rotated_gate``            ``phasor_valid || !rst_n``                         Cycle 6 of a sample beat
+   ``u_rotate.u_quant_gate``              ``rotated_valid || !rst_n``                        Cycle 7 of a sample beat
+   ``u_detect.u_products_gate``           ``quant_valid || !rst_n``                          Cycle 8 of a sample beat
+   ``u_accum.u_acc_gate``                 ``add_valid || !rst_n``                            Cycle 9 of a sample beat that is not dropped
+   ``u_accum.u_write_gate``               ``write_load || !rst_n``                           Cycle 10 of a sample beat that is not dropped,
+                                                                                             each cycle of the clear sweep, and the macro
+                                                                                             read cycle of a dump read
+   ``u_accum.u_head_gate``                ``head_load || !rst_n``                            A write entering the first queue entry, or the
+                                                                                             second entry moving up
+   ``u_accum.u_tail_gate``                ``tail_load || !rst_n``                            A write entering the second queue entry
+   ``u_accum.u_last_gate``                ``port_write || !rst_n``                           A macro write
+   ``u_accum.u_read_gate``                ``read_done || !rst_n``                            The cycle after a macro read, for a segment
+                                                                                             start or a dump read
+   ``u_accum.u_dump_gate``                ``dump_hold || !rst_n``                            The second cycle after the macro read of a dump
+                                                                                             read
+   =====================================  =================================================  ================================================
 
 9. Power
 ========
@@ -375,7 +436,7 @@ figures and the runs that gave them are in the README.
    Item                                    Estimate
    ======================================  ===================================
    Partition cells                         17,000
-   Top-level own cells                     13,000
+   Top-level own cells                     7,000 (13,000 at first)
    Flops per partition                     about 3,500, of which 1,024 offsets
    Partition pins                          358
    Accumulator read path, slow corner      about 1.0 ns left
@@ -386,3 +447,9 @@ figures and the runs that gave them are in the README.
    Scan chains                             8 per partition of about 440
                                            flops; 34 at the top
    ======================================  ===================================
+
+The first estimate of the top's own logic was 13,000 cells, made before its
+RTL. With every unit built, the top synthesises to 6,774 cells without
+buffers and ties (7,523 in all) around 3,194 flops, about two cells a flop,
+because its units are mostly pipeline, queue and merge registers with
+little logic between them. The planned size is corrected to 7,000 cells.

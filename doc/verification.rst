@@ -120,6 +120,28 @@ requirements, that the run answers.
 
 The twelve runs take about 4 s together on the RTL.
 
+The bench was judged by the sign-off command in three runs:
+``signoff run signoff/corr_part.toml --only bench,mutants``,
+``signoff run signoff/tororo_corr.toml --only bench,coverage,mutants`` and
+``signoff run signoff/corr_part.toml --only gatesim``. Their results are
+given in the following table. The partition's draw stays at 25 of 30 over
+all modules, one short of its bar, for the reasons of section 6.
+
+.. table:: Sign-off results of the bench
+
+   =======================  ==========  ============================================================
+   Check                    Level       Result
+   =======================  ==========  ============================================================
+   Bench                    Partition   15 of 15 items passed
+   Mutants, all modules     Partition   25 of 30 caught (83.3%, bar 85%), open
+   Mutants, control logic   Partition   18 of 20 caught (90%, bar 70%)
+   Gate-level bench         Partition   24 of 24 items passed, synthesized and final netlist
+   Bench                    Top         15 of 15 items passed
+   Coverage                 Top         99.6% of lines (501 of 503), 99.5% of branches (191 of 192)
+   Mutants, all modules     Top         28 of 30 caught (93.3%, bar 85%)
+   Mutants, control logic   Top         17 of 20 caught (85%, bar 70%)
+   =======================  ==========  ============================================================
+
 The throughput figure counts the channel samples accumulated over the
 cycles from the first header to the last sample beat of the window. The run
 fails unless every beat of the window was accumulated, neither ``BLANKED``
@@ -166,9 +188,10 @@ in ``part_accum``, which the bench cannot see. Other values of
 The mutant draw of the partition leaves the seven survivors below, five of
 the 30 mutants drawn over all modules and two of the 20 drawn in control
 logic. None of them changes a port of ``tororo_corr`` for any input that
-*Tororo-CORR interface* allows, for the reason given with each. Because the
-bench drives and observes the ports only, they stay, and the draw over all
-modules stays at 25 of 30 caught, one short of its bar.
+*Tororo-CORR interface* allows, for the reason given with each, and a
+lockstep search (section 6.8) found no port difference either. The bench
+drives and observes the ports only (section 6.9), so they stay, and the draw
+over all modules stays at 25 of 30 caught, one short of its bar of 26.
 
 .. table:: Survivors of the partition's draw
 
@@ -256,3 +279,63 @@ after a dump request is blanked, and a sample reaches its accumulator write
 at most 15 cycles after the pin (section 3 of the specification), so those
 stages are always empty when the flag is read. The write side terms, which
 the mutant keeps, cover the rest.
+
+6.8 Lockstep search
+-------------------
+
+Each survivor was also simulated outside the sign-off, to look for an input
+that the reasons above miss. A copy of the RTL with the mutant written in by
+hand, its modules renamed, ran beside the design under the same bench from a
+zero start (Verilator ``--x-initial 0``). All outputs of the two
+(``out_valid``, ``out_last``, ``out_data`` and ``scan_out``) were compared in
+every cycle, valid or not, and so was one register at the mutant's place, to
+show whether the stimulus reached it. Each mutant had 69 runs:
+``+test=workload``, ``gate_edges``, ``frames`` and ``stalls`` with seeds 1 to
+4, ``+test=order`` with seeds 1 to 6, ``+test=reset`` with seeds 1 to 16,
+``+test=saturate`` once and ``+test=random`` with seeds 1 to 30, which is
+1,138,076 cycles. The results are given in the following table.
+
+.. table:: Lockstep search, 69 runs of each survivor
+
+   ==========================  ================  ================  ===============  ===========
+   Survivor                    Register          Cycles with the   Cycles with an   Bench runs
+                               compared          register apart    output apart     passed
+   ==========================  ================  ================  ===============  ===========
+   6.1 Delay stage gate        ``delay1_data``   716,344           0                69
+   6.2 Requantizer gate        ``quant``         110,355           0                69
+   6.3 Delay gate reset term   ``delay1_data``   110,448           0                69
+   6.4 Slot reset              ``slot``          22,026            0                69
+   6.5 Table write edge        ``phase``         0                 0                69
+   6.6 Segment start           ``acc_word``      0                 0                69
+   6.7 Idle flag               ``idle``          51,306            0                69
+   ==========================  ================  ================  ===============  ===========
+
+Five of the mutants change their register in every run and never reach an
+output. The falling-edge table write never changed a phase that was read,
+and the OR at a segment start never changed a sum, so the other two never
+change their register at all.
+
+6.9 Clock gate edges
+--------------------
+
+The three clock gate survivors change only the cycles in which a gate is
+open, which *Tororo-CORR specification* states for every partition gate
+(section 8.4). A bench check that counts the gated clock edges against those
+conditions needs the RTL names inside ``dut``, and it is not part of the
+bench for the following reasons:
+
+- The sign-off's design check fails a bench that reaches inside the design,
+  by hierarchical name or by ``bind``. A candidate bench with one reference
+  gave ``fail bench/inside: 1 places where the bench reaches inside the
+  design: tb/tororo_tb.sv:44 dut.u_part0``, and CI runs that check.
+- The gate-level runs and every mutant run replace ``corr_part`` with a flat
+  netlist in which those names do not exist. The command passes the same
+  defines (``FUNCTIONAL`` and ``UNIT_DELAY``) to the RTL, netlist and mutant
+  builds, and a plusarg is read only at run time, so the bench cannot leave
+  such a check out of the netlist and mutant builds, which would then fail
+  to compile.
+- A check that applies to the RTL runs alone would run on no mutant, so it
+  would catch none of the survivors.
+
+The gate conditions of the specification are therefore checked in no run
+of the bench.

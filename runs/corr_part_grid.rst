@@ -1,6 +1,6 @@
-=====================================
+======================================
 Partition: Metal5 straps over the band
-=====================================
+======================================
 
 The partition's grid has Metal1 rails, TopMetal1 straps as its supply pins,
 and Metal5 straps over the four macros that cross their upright Metal4

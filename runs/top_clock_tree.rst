@@ -1,6 +1,6 @@
-===========================================
+============================================
 Top level: scan enable, trunk and clock tree
-===========================================
+============================================
 
 These runs fixed the functional timing of ``scan_en`` at the top, built the
 top's own clock trunk and tree, and repaired timing after it in both modes.

@@ -54,11 +54,12 @@ reason = "flops become scan flops after floorplanning and are stitched after glo
 # ----------------------------------------------------------------------------
 # The stream and readout budgets are the specification's. The reset and the
 # scan chains come from registers beside the block, like the stream. The
-# scan enable is held by case analysis in both modes and has no budget.
+# outputs drive 500 um of wire to the chip's first repeater. The scan
+# enable is held at 0 in functional mode and timed in shift mode.
 [[timing.port]]
 name      = "*"
 driver    = "sg13g2_buf_4"
-load_ff   = 10
+load_ff   = 95
 
 [[timing.port]]
 name      = ["rst_n", "scan_in"]
@@ -70,7 +71,13 @@ name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 4.2]
 
-# Shift mode keeps the functional budgets, with the enable held at 1.
+# Shift mode keeps the functional budgets. The enable reaches the
+# partitions within their 20 ns.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+
 [[timing.port]]
 name      = ["in_valid", "in_frame", "in_data", "rst_n", "scan_in"]
 modes     = ["shift"]

@@ -94,14 +94,18 @@ set netlist_area [expr {$cell_area - $buffer_area}]
 set placed  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($netlist_area * (1.0 + $buffer_allowance) + $hold_area + $macro_area) / $core_area}]
 set target  [expr {100.0 * $target_utilization}]
-verdict utilization_plan [expr {abs($planned - $target) <= 1.0}] \
-    [format "%.1f%% with the allowance for clock, repair and hold buffers, target %.0f%% within 1 point" $planned $target]
-verdict utilization_placed [expr {$placed <= $planned}] \
-    [format "%.1f%% placed, at most the planned %.1f%%" $placed $planned]
-# The routed partition holds the target within half a point.
+# The allowance applies to the placed netlist. A routed one already holds
+# the tree, repair and hold cells, so it is held to the target itself.
 if {[string match *6_final* [file tail $database]]} {
+    puts "SKIP utilization_plan: the allowance is judged on the placed database (make check-part)"
+    puts "SKIP utilization_placed: the allowance is judged on the placed database (make check-part)"
     verdict utilization_routed [expr {abs($placed - $target) <= 0.5}] \
         [format "%.1f%% routed, target %.0f%% within half a point" $placed $target]
+} else {
+    verdict utilization_plan [expr {abs($planned - $target) <= 1.0}] \
+        [format "%.1f%% with the allowance for clock, repair and hold buffers, target %.0f%% within 1 point" $planned $target]
+    verdict utilization_placed [expr {$placed <= $planned}] \
+        [format "%.1f%% placed, at most the planned %.1f%%" $placed $planned]
 }
 
 # ----------------------------------------------------------------------------

@@ -22,17 +22,19 @@ set abc_load_ff         6.0
 # Floorplan
 # ----------------------------------------------------------------------------
 set target_utilization  0.53
-# Clock tree, repair and hold buffers, as a share of the scan netlist's area
-set buffer_allowance    0.15
+# Clock tree, repair and hold buffers, as a share of the scan netlist's
+# area. The routed partition of run P12 took 0.22 beyond its hold cells
+# and 895 hold cells, where 0.15 and 750 were planned.
+set buffer_allowance    0.22
 # Delay cells at macro inputs that must meet 1.05 ns of hold at the slow corner
-set hold_inputs         250
+set hold_inputs         300
 set hold_cells_per_input 3
 set hold_cell           sg13g2_dlygate4sd3_1
 
 # The top die, two partitions across and two high, should come to about
 # 1.6:1. The top's edge margin, channel and band (with the partitions'
 # halos) enter the partition's width.
-set die_ratio           1.58
+set die_ratio           1.60
 set top_edge_margin     20.16
 set top_channel         38.40
 set top_band            184.0
@@ -68,6 +70,9 @@ set scan_twins {
 # placer packed the neck so that global route overflowed at its pins.
 set place_density       0.50
 set timing_driven       1
+# A diode beside every input pin protects the partition's gates from a top
+# route of any length.
+set pin_diode           sg13g2_antennanp
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -111,6 +116,9 @@ set route_adjustments {
     Metal5              0.15
 }
 set route_thread_count  8
+# Keep-out on the horizontal layers along the pins' edge (um)
+set pin_strip           1.0
+set pin_strip_layers    {Metal3 Metal5}
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 

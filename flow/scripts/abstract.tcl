@@ -148,6 +148,7 @@ set kit_areas [lef_antenna_areas $lef_files]
 
 set pin_antenna {}
 set missing {}
+set unguarded {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -172,10 +173,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {$gate == 0.0 && $diff == 0.0} {
         lappend missing [$bterm getName]
     }
+    if {[info exists pin_diode] && [$bterm getIoType] eq "INPUT" && $diff == 0.0
+        && [$bterm getName] ni [lmap clock [dict get $spec clocks] {dict get $clock port}]} {
+        lappend unguarded [$bterm getName]
+    }
     dict set pin_antenna [$bterm getName] [list $gate $diff]
 }
 if {[llength $missing]} {
     error "[llength $missing] signal pins reach no cell with antenna values, e.g. [lindex $missing 0]"
+}
+if {[llength $unguarded]} {
+    error "[llength $unguarded] input pins have no diode on their net, e.g. [lindex $unguarded 0]"
 }
 
 # The values go after each pin's USE line, on the layer of the pin's first

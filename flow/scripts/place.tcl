@@ -22,6 +22,35 @@ repair_design
 read_mode func
 
 # ----------------------------------------------------------------------------
+# Pin diodes
+# ----------------------------------------------------------------------------
+# The clock pin gets none: the tree builder's latency balancing stops on a
+# diode at the clock root (signal 11 in LatencyBalancer::buildGraph). The
+# top drives that pin from a tap buffer beside it.
+if {[info exists pin_diode]} {
+    set clock_ports [lmap clock [dict get $spec clocks] {dict get $clock port}]
+    set block  [ord::get_db_block]
+    set diode  [[ord::get_db] findMaster $pin_diode]
+    set core   [$block getCoreArea]
+    set guarded 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+            || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+        set inst [odb::dbInst_create $block $diode pin_diode_[incr guarded]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+    }
+    puts "pin diodes: $guarded inputs guarded"
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 detailed_placement

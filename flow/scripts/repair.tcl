@@ -31,8 +31,9 @@ repair_timing -hold -hold_margin $hold_margin
 # ----------------------------------------------------------------------------
 # Shift mode
 # ----------------------------------------------------------------------------
-# Shift mode holds scan_en at 1, which brings in the hold checks of the
-# chains' scan inputs. The functional mode is read again afterwards.
+# Shift mode leaves scan_en free, which brings in the hold checks of the
+# chains' scan inputs and of the enable itself. The functional mode is read
+# again afterwards.
 read_mode shift
 repair_timing -hold -hold_margin $hold_margin
 read_mode func

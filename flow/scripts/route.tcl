@@ -16,6 +16,48 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# ----------------------------------------------------------------------------
+# Pin strip
+# ----------------------------------------------------------------------------
+# The top reaches every pin from the die edge. With the pin diodes in the
+# neck, the router ran Metal5 along the edge below the pins' outer ends and
+# dropped Metal4 stubs beside them, so the horizontal layers are blocked
+# there. Blocking the vertical layers between the pins as well overflowed
+# the neck's bottom row at global route.
+if {[info exists pin_strip]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set depth [expr {round($pin_strip * $dbu)}]
+    set strips 0
+    foreach layer_name $pin_strip_layers {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set gap   [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+        set edges {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq $layer_name && [$box yMin] <= [$die yMin]} {
+                        lappend edges [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+                    }
+                }
+            }
+        }
+        set x [$die xMin]
+        foreach edge [lsort -integer -index 0 $edges] {
+            lassign $edge left right
+            if {$left > $x} {
+                odb::dbObstruction_create $block $layer $x [$die yMin] $left [expr {[$die yMin] + $depth}]
+                incr strips
+            }
+            set x [expr {max($x, $right)}]
+        }
+        odb::dbObstruction_create $block $layer $x [$die yMin] [$die xMax] [expr {[$die yMin] + $depth}]
+        incr strips
+    }
+    puts "pin strip: $strips blockages, $pin_strip um deep along the bottom edge"
+}
+
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -24,14 +24,12 @@ set_max_fanout 8 [current_design]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-if {$scan_shift} {
-    # Shift mode: the enable holds every scan mux on its scan input and
-    # every clock gate open.
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # Functional mode: scan_en is static at 0 in operation, so its tree to
-    # every scan flop and clock gate is not held to the 8.33 ns period. The
-    # chains are timed in shift mode.
+# Functional mode: scan_en is static at 0 in operation, so its tree to
+# every scan flop and clock gate is not held to the 8.33 ns period. Shift
+# mode leaves it free and times it from the port against its budget, so
+# both states of every scan mux and clock gate are timed there. The timing
+# views are written with it free too, so that they carry its arcs.
+if {!$scan_shift && ![info exists ::timing_view]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

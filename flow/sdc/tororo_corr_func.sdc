@@ -33,7 +33,9 @@ set_max_fanout 8 [current_design]
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# The chip's first repeater (sg13g2_buf_8, 8 fF) stands within 500 um of
+# every output, on 87 fF of signal wire.
+set_load 0.095 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -15,9 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Shift
 # ----------------------------------------------------------------------------
-# Shift mode: the enable holds every scan mux on its scan input and every
-# clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its port, so both states of every scan
+# mux and clock gate are timed against the 40 ns period.
 
 # ----------------------------------------------------------------------------
 # On-chip variation and design rules
@@ -32,7 +31,9 @@ set_max_fanout 8 [current_design]
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# The chip's first repeater (sg13g2_buf_8, 8 fF) stands within 500 um of
+# every output, on 87 fF of signal wire.
+set_load 0.095 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -63,3 +64,8 @@ set_input_delay  {*}$outside -max 4.0  [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4.2  [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -0.7 [get_ports {scan_out[*]}]
+
+# The enable's tree to the four partitions takes up to 5 ns at the slow
+# corner, so it reaches their pins within their 20 ns budget.
+set_input_delay  {*}$outside -max 12.0 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0  [get_ports scan_en]
