@@ -34,6 +34,15 @@ figure.
                        database, new nets unestimated
    P12   corr_part     Last repair, placement estimate   sign-off      +0.020    0         +0.042     0         0      1,062,141    corr_part_eco
                        under the extraction
+   P13a  corr_part     Outline for 53%, pin diodes,      clock tree    -         -         -          -         -      -            corr_part_closure
+                       scan_en timed in shift            (stopped)
+   P13b  corr_part     Clock pin without a diode         sign-off      -         -         -          0         0      -            corr_part_closure
+                                                         (views
+                                                         refused)
+   P13c  corr_part     Pin strip kept out on Metal2 to   global route  -         -         -          307       -      -            corr_part_closure
+                       Metal5                            (stopped)
+   P13   corr_part     Pin strip kept out on Metal3 and  sign-off      +0.062    0         +0.044     0         0      1,063,567    corr_part_closure
+                       Metal5
    T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
    T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
    T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
@@ -61,6 +70,8 @@ figure.
    T10   tororo_corr   Antenna values in the partition   sign-off      -0.155    -0.294    +0.036     0         0      -            top_route
                        abstract, top rebuilt             (part)
    T10b  tororo_corr   Hold stage without sg13g2_buf_1   sign-off      +0.119    0         +0.036     0         0      -            top_route, check_antenna_strict
+   T11   tororo_corr   Rebuilt on P13 with the new       global route  -5.39     -37.87    -0.06      -         -      -            (this table)
+                       constraints                       (running)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -72,6 +83,11 @@ LEF). Runs T6 and T10b had whole sign-off runs; runs T8, T9, T9.1 and T10
 only the timing, electrical and routing checks. Run T10b is the committed
 top flow. The area column of the top is left empty,
 since its die holds the partitions.
+
+Runs P13a to P13 rebuilt the partition from synthesis on the outline for
+53% (1,874.88 x 1,084.86 um), and run T11 the top on it. Run T11's row
+gives the unrepaired global route of its first stages; its repair stages on
+the routed database had not finished when this table was written.
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline
 (1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 to P10 on the
