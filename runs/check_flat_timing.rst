@@ -128,8 +128,37 @@ as pins and dropped them. The check stopped with ``FAIL 1185 driven nets
 have no parasitics``. ``write_views.tcl`` now renames such nets in its own
 session before it writes the netlist and the SPEF.
 
-4. Not checked
+4. Both modes, worst paths and ports by group
+=============================================
+
+The check now takes ``MODE`` (func or shift) and runs one session a mode
+and corner, four in all under ``make check-flat``. It prints the worst setup
+and hold path and, for each instance, the worst port of each pin group
+against its budget. An input arrival that no clock launched counts as none,
+so a port that is neither held nor given an input delay is reported
+untimed and fails the check; a copy of the top's shift SDC without the
+enable's input delay gave ``untimed u_part0/scan_en max (not held, and no
+clocked arrival)`` for all eight cases.
+
+On the final databases of runs T10b and P12, with the SDC of that time, both
+modes read the same as before (func slow setup -0.011 ns, fast hold
+-0.012 ns, 12 and 124 port checks over budget). The worst groups were
+``u_part2`` ``cfg_data`` at -0.039 ns (slow) and -0.058 ns (fast) and
+``u_part2`` ``smp_data`` at -0.053 ns (fast). With the committed SDC
+(95 fF output load, ``scan_en`` free in shift) on the same databases:
+
+.. code-block:: text
+
+   func  slow   setup -0.034 (out_data[59] register to port)   12 port checks over
+   func  fast   hold  +0.042                                   124 port checks over
+   shift slow   setup 10.542 (scan_en to u_part1/u_accum.u_write_gate.u_cell/SCE)   16 over
+   shift fast   hold  +0.042                                   124 port checks over
+
+``scan_en`` reached the four partitions 0.632 to 1.097 ns after their 20 ns
+budget at the slow corner, because those databases were built while it was
+held. These readings were made before the top was rebuilt on them.
+
+5. Not checked
 ==============
 
-Shift mode is not timed flat. The
-fast corner is held to the same budget figures as the slow one.
+The fast corner is held to the same budget figures as the slow one.

@@ -89,3 +89,26 @@ Every item was seen to fail at least once. A detail line names only the
 last fault an item found, so the second copy's off-grid corner is hidden
 by its overlap. The routing-layer item reads pins and straps only, since
 the placed database has no signal wires yet.
+
+4. The top's floorplan in CI
+============================
+
+``tests/check_floorplan_top.tcl`` also judges the top's power-grid stage
+(``make check-top-floorplan``), which CI builds: pin sides, instance
+orientations, channels, the band, routing layers and the supply grid. The
+checks that need placed cells are printed as skipped there, with the
+reason. On that stage it passed 34 checks and skipped 6. A copy of the
+database with ``u_part1`` turned from MY to R0 failed:
+
+.. code-block:: text
+
+   FAIL partition/u_part1/orientation: R0, planned MY
+   FAIL supply/VDD: grid, block pins and check_power_grid -floorplanning
+   FAIL supply/VSS: grid, block pins and check_power_grid -floorplanning
+   check_floorplan_top: 31 passed, 3 failed, 6 skipped
+
+On the routed partition the check now holds utilization to 53% within half
+a point and leaves the allowance to the placed database. It failed on run
+P12's routed partition (``FAIL utilization_routed: 54.4% routed, target 53%
+within half a point``) and passed on run P13's (52.9%).
+
