@@ -70,8 +70,8 @@ figure.
    T10   tororo_corr   Antenna values in the partition   sign-off      -0.155    -0.294    +0.036     0         0      -            top_route
                        abstract, top rebuilt             (part)
    T10b  tororo_corr   Hold stage without sg13g2_buf_1   sign-off      +0.119    0         +0.036     0         0      -            top_route, check_antenna_strict
-   T11   tororo_corr   Rebuilt on P13 with the new       global route  -5.39     -37.87    -0.06      -         -      -            (this table)
-                       constraints                       (running)
+   T11   tororo_corr   Rebuilt on P13 with the new       sign-off      +0.119    0         +0.048     0         0      -            top_route
+                       constraints                       (part)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -85,9 +85,9 @@ top flow. The area column of the top is left empty,
 since its die holds the partitions.
 
 Runs P13a to P13 rebuilt the partition from synthesis on the outline for
-53% (1,874.88 x 1,084.86 um), and run T11 the top on it. Run T11's row
-gives the unrepaired global route of its first stages; its repair stages on
-the routed database had not finished when this table was written.
+53% (1,874.88 x 1,084.86 um), and run T11 the top on it with the committed
+constraints. Run T11 had the timing, electrical, placement, routing and
+antenna checks of sign-off only.
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline
 (1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 to P10 on the

@@ -409,3 +409,59 @@ and failed, as the pending list expects:
    make signoff: failed: check-part-final check-flat check-antenna
 
 The four-state, scan shift and clock tree checks passed in the same run.
+
+12. Top rebuilt on run P13 with the new constraints (run T11)
+=============================================================
+
+Run T11 rebuilt the top from synthesis on the partition of run P13 (outline
+for 53%, pin diodes, views with ``scan_en`` arcs) and on the committed
+constraints: 95 fF at every output and ``scan_en`` timed in shift mode from
+a 12 ns input budget. The flow is otherwise that of run T10b. The die came
+out 3,828.48 x 2,415.42 um (9,247,400 um2, 1.59:1), inside the
+specification's 9,260,000 um2. The stages' own reports on the extracted
+database:
+
+.. code-block:: text
+
+   Slack with extracted parasitics (ns)
+   shift    slow   setup   13.398  ...   hold    0.162
+   shift    fast   setup   22.709  ...   hold    0.034
+   func     slow   setup    0.119  ...   hold    0.171
+   func     fast   setup    1.979  ...   hold    0.049
+
+The hold stage added 26 cells and routed 49 nets again. A sign-off run of
+the timing, electrical, placement, routing and antenna checks only
+(``--only``, so no sign-off) passed slack, corners, parasitics, placement,
+routing and antennas, with setup +0.119 ns and hold +0.048 ns, and failed on
+capacitance:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 42 s
+         fail capacitance/func/slow_1p08V_125C: 4 pins over; worst input5419/X 316 fF (at most 300), input5407/X 314.5 fF (at most 300)
+
+The project's checks on the final databases of runs T11 and P13:
+
+.. code-block:: text
+
+   flat_timing: budget func  slow   2848 port checks, 0 worse than budget, 0 untimed
+   flat_timing: PASS 6_final func slow
+   flat_timing: hold   func  fast   WNS    0.021 ns  TNS      0.000 ns
+   flat_timing:   u_part0/smp_data[58]           min flat  -0.009 budget   0.000 margin  -0.009
+   flat_timing:   u_part2/scan_in[0]             min flat  -0.009 budget   0.000 margin  -0.009
+   flat_timing:   u_part3/smp_data[58]           min flat  -0.002 budget   0.000 margin  -0.002
+   flat_timing: PASS 6_final shift slow
+   flat_timing: FAIL 6_final shift fast: 3 partition port checks worse than the budget
+   clock_tree: 16118 sinks, insertion min 4.434 max 5.192 mean 4.828 ns, skew 0.759 ns
+   clock_tree: FAIL 6_final slow: insertion delay 4.434 to 5.192 ns is outside 4.40 to 5.10 ns, skew 0.759 ns is over 0.70 ns
+
+Flat timing now has no negative slack in either mode at either corner
+(worst setup +0.062 ns, worst hold +0.021 ns), and ``scan_en`` meets its
+20 ns at every partition. Three hold port checks miss the budget by 2 to
+9 ps, where run T10b missed 124 by up to 58 ps; the top still closes
+against the partitions' views. The clock tree regressed: its latest sink
+is 0.092 ns past the window and the skew 0.059 ns over its limit. The
+partition's tree of run P13 was not measured against run P12's, and the
+cause was not read before this record was written. The four input buffers
+over 300 fF were not traced either. DRC, LVS, IR and the bench checks were
+not run on run T11.

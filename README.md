@@ -13,14 +13,15 @@ and 16 SRAM macros.
 **Status: not signed off.** Both levels are routed at full size, with GDS.
 The partition was rebuilt as run P13 on an outline sized for 53% (routed
 at 52.9%), with a diode beside every input pin and the scan enable timed
-in shift mode; its whole `signoff run` is recorded in `runs/signoff.csv`
-and stays OPEN on its mutant draw (25 of 30 caught, bar 85%), which no port
-test can raise (*Tororo-CORR verification*, section 6). The top's figures
-below are those of run T10b, on the partition of run P12 and the earlier
-constraints (10 fF output load, `scan_en` held in shift mode); the top has
-not yet been rebuilt on run P13 and the new constraints. Flat timing
-misses by 11 to 34 ps and on partition port budgets. Every open item is in
-`signoff/pending` with its figure and cause.
+in shift mode; its whole `signoff run` is OPEN only on its mutant draw
+(25 of 30 caught, bar 85%), which no port test can raise (*Tororo-CORR
+verification*, section 6). The top was rebuilt on it with the committed
+constraints as run T11 (setup +0.119 ns, hold +0.048 ns in sign-off's
+timing checks); only part of sign-off was run on it, and its capacitance
+check fails on four input buffers. Flat timing across both levels has no
+negative slack, with three hold port checks 2 to 9 ps short of the budget,
+and the clock tree check misses its window by 0.092 ns. Every open item is
+in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -31,8 +32,8 @@ results. Each figure names the run that made it; the runs are described in
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.062 ns, hold +0.044 ns (fast corner), both modes, `scan_en` timed in shift | P13, `signoff run` |
-| Clock, top level | as above | setup +0.119 ns, hold +0.036 ns (fast corner), both modes | T10b, `signoff run` |
-| Flat timing, both levels | no negative slack, partition ports within budget | func: slow setup -0.011 ns, fast hold -0.012 ns; 12 (slow) and 124 (fast) of 2,848 port checks over budget, by up to 0.058 ns; with the new constraints on the same databases, slow setup -0.034 ns and `scan_en` up to 1.097 ns late at the partitions in shift mode (missed) | T10b and P12, `make check-flat CHECK_STAGE=6_final` |
+| Clock, top level | as above | setup +0.119 ns, hold +0.048 ns (fast corner), both modes (sign-off's timing checks only) | T11, `signoff run --only` |
+| Flat timing, both levels | no negative slack, partition ports within budget | both modes: setup +0.062 ns, hold +0.021 ns; 3 of 2,848 hold port checks over budget by 2 to 9 ps at the fast corner (missed) | T11 and P13, `make check-flat CHECK_STAGE=6_final` |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
@@ -40,15 +41,15 @@ results. Each figure names the run that made it; the runs are described in
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6 |
 | Partition utilization | 53% routed, within half a point | 52.9% routed | P13, `make check-part-final` |
-| Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,000 um2) at its floorplan on run P13; partition 1,874.88 x 1,084.86 um (2,034,000 um2) | T11 floorplan, P13 |
+| Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T11, P13 |
 | Channels between partitions | at most 40 um | 38.4 um | T6 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.450 to 5.060 ns, skew 0.610 ns; macros clocked 0.126 to 0.168 ns before their read registers | T10b and P12, `make check-clock CLOCK_STAGE=6_final` |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.434 to 5.192 ns, skew 0.759 ns (missed); run T10b on P12 had 4.450 to 5.060 ns and 0.610 ns | T11 and P13, `make check-clock CLOCK_STAGE=6_final` |
 | Partition clock | (part of the above) | latency 2.33 ns mean from its pin, skew 0.589 ns | P12 |
 | Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.70% | P13, T10b |
 | Power | (no target) | partition 23.6 mW, whole chip 116.2 mW in the workload run | P13, T10b |
 | Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes on the final databases | P12 and T10b, `make check-scan CHECK_STAGE=6_final` |
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P13, T10b |
-| Antennas | kit's limits | sign-off's check passes at both levels, the partitions' inputs included; a diode beside each of the partition's 153 data and control inputs (P13) | P12, T10b, P13 |
+| Antennas | kit's limits | sign-off's check passes at both levels, the partitions' inputs included; a diode beside each of the partition's 153 data and control inputs | P13, T11 |
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P13, T10b |
 
 Figures of runs P12, T6 and T10b come from databases built on 2026-12-24
@@ -56,8 +57,8 @@ at commit fa47561 and from the `signoff run` of each (*Partition: last
 repair on the routed database* and *Top level: placement, clock tree and
 routing*). Run P13 is the committed partition flow (*Partition: outline at
 53%, pin diodes and the scan enable in shift*). Run T11 is the top rebuilt
-on it with the committed constraints; only its floorplan figures are given
-here. The bench, coverage and mutant figures come from the sign-off runs
+on it with the committed constraints (*Top level: placement, clock tree and
+routing*, section 12); it had only part of sign-off. The bench, coverage and mutant figures come from the sign-off runs
 and from CI. The cell counts are those of runs T6 and P12.
 
 ## RTL freeze and outlines
@@ -95,16 +96,16 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   sign-off because the bench must not reach inside the design
   (*Tororo-CORR verification*, section 6). Because the partition is open,
   the top's `levels` check is open too.
-- The top on run P13 and the new constraints (run T11) was not finished
-  in this run of the flow; the top's figures are run T10b's.
-- Flat timing (run T10b): setup -0.011 ns at the slow corner and hold
-  -0.012 ns at the fast one, and 12 and 124 partition port checks over
-  budget, mostly `cfg_data` of `u_part2` and scan inputs of `u_part1`. The
-  top's stages close timing against the partitions' views, not against
-  the budget; closing the top against the budget at every partition pin
-  was not attempted. With the new constraints on the same databases,
-  `scan_en` reaches the partitions up to 1.097 ns after their 20 ns in
-  shift mode, because that tree was built before it was timed.
+- The top on run P13 (run T11) has not had a whole `signoff run`; in a
+  run of the timing, electrical, placement, routing and antenna checks its
+  capacitance check failed on four input buffers (316 fF at most, limit
+  300 fF). DRC, LVS, IR and the bench checks were not run on it.
+- The clock tree of run T11 misses its window (4.434 to 5.192 ns, skew
+  0.759 ns); the cause was not read.
+- Flat timing (run T11): no negative slack, but three hold port checks
+  miss the budget by 2 to 9 ps at the fast corner. The top's stages close
+  timing against the partitions' views, not against the budget; closing
+  the top against the budget at every partition pin was not attempted.
 - The layer on which each partition pin's diode is joined was not checked.
 - The top's guard diodes are joined wherever the router joins them; they
   were not moved to the lowest layer.
