@@ -462,6 +462,11 @@ Flat timing now has no negative slack in either mode at either corner
 against the partitions' views. The clock tree regressed: its latest sink
 is 0.092 ns past the window and the skew 0.059 ns over its limit. The
 partition's tree of run P13 was not measured against run P12's, and the
-cause was not read before this record was written. The four input buffers
-over 300 fF were not traced either. DRC, LVS, IR and the bench checks were
-not run on run T11.
+cause was not read before this record was written. Of the four input buffers over 300 fF,
+the two worst were read in the final database: each is the port's
+``sg13g2_buf_1`` (``input5419`` on ``in_data[252]``, ``input5407`` on
+``in_data[241]``) driving one register, ``part_words[124]`` and
+``part_words[113]``, across 1,153 and 1,143 um of the band. The hold
+stage's capacitance repair, which reads the resized database's extraction,
+left them; why was not read. DRC, LVS, IR and the bench checks were not run
+on run T11.
