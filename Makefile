@@ -162,8 +162,9 @@ part-views: build/$(PART)/$(PART_VIEW_STAGE).odb
 
 part-abstract: part-views
 
+SIGNOFF_JOBS ?= 6
 signoff-part: build/$(PART)/6_final.gds
-	signoff run signoff/$(PART).toml --out build/signoff/$(PART)
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PART)
 
 check-part: build/$(PART)/3_place.odb
 	env DESIGN=$(PART) DATABASE=build/$(PART)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
@@ -183,17 +184,26 @@ include flow/$(TOP).mk
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS first and the run stops if either fails.
-# The command and the project's own checks then all run, and the target
-# fails if any of them did.
-SIGNOFF_CHECKS := signoff-part signoff-top check-fourstate check-part-final \
+# The partition's sign-off runs while the top is built, since it reads
+# nothing of the top. The command and the project's own checks then all
+# run, and the target fails if any of them did.
+SIGNOFF_CHECKS := signoff-top check-fourstate check-part-final \
                   check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
                   check-clock:CLOCK_STAGE=6_final
+SIGNOFF_PART_LOG := build/signoff/make_signoff_part.log
 
 signoff:
 	$(MAKE) final-part
 	$(MAKE) part-views
-	$(MAKE) final-top
-	@failed=""; \
+	@mkdir -p $(dir $(SIGNOFF_PART_LOG)); rm -f $(SIGNOFF_PART_LOG).status; \
+	{ $(MAKE) signoff-part > $(SIGNOFF_PART_LOG) 2>&1; echo $$? > $(SIGNOFF_PART_LOG).status; } & \
+	part=$$!; \
+	if $(MAKE) final-top; then top=0; else top=1; fi; \
+	wait $$part; \
+	echo "make signoff: signoff-part"; cat $(SIGNOFF_PART_LOG); \
+	failed=""; \
+	if [[ ! -f $(SIGNOFF_PART_LOG).status || $$(cat $(SIGNOFF_PART_LOG).status) != 0 ]]; then failed=" signoff-part"; fi; \
+	if [[ $$top != 0 ]]; then echo "make signoff: final-top failed"; exit 1; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    target=$${step%%:*}; setting=$$(echo $${step#*:} | grep = || true); \
 	    echo "make signoff: $$target $$setting"; \

@@ -103,6 +103,15 @@ set eco_slew_margin     30
 # Macro clock pins arrive this far ahead of the flops that capture their
 # read data (ns).
 set macro_clock_lead    0.10
+# The platform estimates clock wire at 2.49 ohm/um, where the routed tree
+# of run P13 lay mostly on Metal3 (100 of 205 mm; 1.54 ohm/um) and the
+# rest on Metal2, Metal4 and Metal5. Its long branches then arrived 0.18 ns
+# earlier once extracted than the tree builder had estimated.
+set clock_wire_layer    Metal3
+# The latest clock sink arrives at most this long after the earliest at
+# the tree stage (ns). The specification allows 0.7 ns through both
+# levels; extraction and the top's tree take the rest.
+set clock_spread_target 0.45
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -24,6 +24,57 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Budget view
+# ----------------------------------------------------------------------------
+# The view's hold constraint at an input is what the partition's registers
+# need, which is earlier than its budget wherever the partition has hold
+# slack inside. The specification's minimum budget of every input is 0 ns
+# after the mean clock arrival at the partition's registers, which the SDC
+# marks by a reference register. A copy of the view raises each input's
+# hold constraint to that register's early clock arrival, so that a top
+# that closes hold against the copy meets the budget at every pin. The
+# maximum budgets and the outputs are not in the copy.
+set references [lsort -unique [lmap key [array names ::clock_arrival::chosen] {
+    lindex [split $key ,] 1
+}]]
+if {[llength $references] > 1} {
+    error "expected one reference register for the port budgets, found $references"
+}
+set floor 0.0
+if {[llength $references]} {
+    set floor [get_property [get_pins [lindex $references 0]] arrival_min_rise]
+}
+set channel [open $out_dir/${design}_$corner.lib]
+set lines [split [read $channel] \n]
+close $channel
+set kind    ""
+set raised  0
+set checked 0
+set result  {}
+foreach line $lines {
+    if {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> kind]} {
+    } elseif {$kind eq "hold_rising" && [regexp {^(\s*values\(")([-\d.eE+]+)("\);\s*)$} $line -> head value tail]} {
+        incr checked
+        if {$value < $floor} {
+            set line [format "%s%.5f%s" $head $floor $tail]
+            incr raised
+        }
+    } elseif {$kind eq "hold_rising" && [regexp {values} $line]} {
+        error "budget view: a hold table that is not a single value: $line"
+    }
+    lappend result $line
+}
+if {!$checked} {
+    error "budget view: no hold constraint found in $out_dir/${design}_$corner.lib"
+}
+set lines [lmap line $result {string map [list "library (${design}_$corner)" "library (${design}_${corner}_budget)"] $line}]
+set channel [open $out_dir/${design}_${corner}_budget.lib w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts [format "budget view %s: %d of %d hold constraints raised to %.3f ns, reference %s" \
+    $corner $raised $checked $floor [join $references]]
 # Only the slow session writes the LEF.
 if {$corner ne "slow"} {
     exit

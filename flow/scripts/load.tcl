@@ -43,6 +43,11 @@ proc macro_view {macro kind corner} {
     if {$kind eq "lef"} {
         return build/$macro/$macro.lef
     }
+    # A level that closes against its partitions' port budgets reads their
+    # budget views (flow/scripts/abstract.tcl).
+    if {[info exists ::partition_timing] && $::partition_timing eq "budget"} {
+        return build/$macro/${macro}_${corner}_budget.lib
+    }
     return build/$macro/${macro}_$corner.lib
 }
 
@@ -88,9 +93,12 @@ proc save_checkpoint {name} {
 # Timing setup
 # ----------------------------------------------------------------------------
 proc read_mode {mode} {
-    global design
+    global design clock_wire_layer
     read_sdc flow/sdc/${design}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {[info exists clock_wire_layer]} {
+        set_wire_rc -clock -layer $clock_wire_layer
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # repair_design leave a constant net alone. It is released for the
 # electrical repair so that it gets its port buffer and fanout tree.
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 read_mode func
 estimate_parasitics -placement

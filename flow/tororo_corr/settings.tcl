@@ -16,6 +16,17 @@ set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 set synth_blackboxes    {corr_part}
 set abc_driver          sg13g2_buf_4
 set abc_load_ff         6.0
+# Port buffers. The buffer of a stream input drives a register in the band
+# centre, over 1,100 um of wire: in run T11 two sg13g2_buf_1 drove 316 fF
+# there against their 300 fF limit, since the repairs time such wires from
+# placement, which lay 30% under their extraction. sg13g2_buf_2 may drive
+# 600 fF.
+set port_buffer         sg13g2_buf_2
+# The flow closes against the partitions' budget views, whose hold
+# constraints are raised to the specification's minimum input budgets (run
+# T11 missed three of them by 2 to 9 ps at the fast corner, while meeting
+# the plain views). Sign-off and the hand-off read the plain views.
+set partition_timing    budget
 
 # ----------------------------------------------------------------------------
 # Floorplan

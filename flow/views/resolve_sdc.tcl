@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
+# The hand-off is timed against the partitions' plain views, not the budget
+# views that the flow closes against.
+set ::partition_timing plain
 
 set mode      $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
