@@ -12,7 +12,8 @@ PART_VIEWS     := build/$(PART)/$(PART).lef $(foreach corner,$(CORNERS),build/$(
 # The top's flow closes against the partition's budget views, which the same
 # sessions write (flow/scripts/abstract.tcl); sign-off and the hand-off read
 # the plain views.
-PART_FLOW_VIEWS := $(PART_VIEWS) $(foreach corner,$(CORNERS),build/$(PART)/$(PART)_$(corner)_budget.lib)
+PART_FLOW_VIEWS := $(PART_VIEWS) $(foreach corner,$(CORNERS),build/$(PART)/$(PART)_$(corner)_budget.lib \
+                   build/$(PART)/$(PART)_$(corner)_latency.txt)
 PART_GDS       := build/$(PART)/6_final.gds
 TOP_COMMON     := designs/$(TOP).json flow/$(TOP)/settings.tcl flow/scripts/load.tcl
 TOP_SDC        := flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc

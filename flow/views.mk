@@ -8,7 +8,7 @@ VIEW_MODES     := func shift
 VIEW_INPUTS    := $(foreach level,$(PART) $(TOP),$(addprefix build/$(level)/, \
                   6_final.odb 6_final.odb.sha256 6_final.gds 6_final.v $(CORNERS:%=6_final_%.spef)))
 
-.PHONY: views pin-tables
+.PHONY: views pin-tables budget-table
 
 # ----------------------------------------------------------------------------
 # Views
@@ -80,3 +80,10 @@ pin-tables:
 	done
 	env DESIGN=$(TOP) OUTPUT=doc/integration_pins.rst $(OPENROAD) flow/views/pin_table.tcl
 	env DESIGN=$(PART) OUTPUT=doc/partition_pins.rst $(OPENROAD) flow/views/pin_table.tcl
+
+# The partition's budget against its four placed contexts, from the flat
+# timing logs of make check-flat CHECK_STAGE=6_final. BUDGET_RUN names the
+# runs that made the databases.
+BUDGET_RUN ?= unnamed
+budget-table:
+	python3 flow/views/budget_table.py 6_final "$(BUDGET_RUN)" doc/partition_budget.rst

@@ -28,8 +28,21 @@ if {$part_view_ideal} {
     set part_latency_min 0.0
     set part_latency_max 0.0
 }
+# The top's registers are balanced to the mean of the partition's flops,
+# which the view session writes beside the view; the midpoint of the range
+# lay 0.08 ns under that mean in run P14.
 set part_latency [expr {($part_latency_min + $part_latency_max) / 2}]
-puts [format "clock: partition latency %.3f to %.3f ns" $part_latency_min $part_latency_max]
+set latency_file [string map {.lib _latency.txt} $part_view_slow]
+if {!$part_view_ideal} {
+    set channel [open $latency_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {mean_register_latency\s+([-0-9.]+)} $text -> part_latency]} {
+        error "clock: no mean_register_latency in $latency_file"
+    }
+}
+puts [format "clock: partition latency %.3f to %.3f ns, registers' mean %.3f ns" \
+    $part_latency_min $part_latency_max $part_latency]
 
 # ----------------------------------------------------------------------------
 # Arrivals

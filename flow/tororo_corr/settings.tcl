@@ -53,6 +53,13 @@ set buffer_allowance    0.20
 
 set edge_pin_layers     {Metal3 Metal5}
 set clock_pin_layer     Metal4
+# Clock wires are estimated with Metal3's resistance and capacitance, where
+# run T12 routed most of the top's tree (70 of 113 mm, and 37 on Metal2),
+# not at the platform's 2.49 ohm/um. With the platform's figure the tree
+# stage balanced the top's registers to the partitions' mean, and the
+# extracted database read them 0.16 ns early and the partition pins 0.06 ns
+# early, 0.008 ns under the window.
+set clock_wire_layer    Metal3
 
 set signal_layers       {Metal2 TopMetal1}
 set supply_top_layer    TopMetal2
