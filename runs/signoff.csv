@@ -17,15 +17,15 @@ corr_part,wire_length_um,1.75278e+06
 tororo_corr,bench_cycles,8855
 tororo_corr,bench_dump_cycles,6144
 tororo_corr,bench_samples_per_cycle,7.992
-tororo_corr,cell_area_um2,347316
-tororo_corr,core_area_um2,9.00285e+06
-tororo_corr,die_area_um2,9.00285e+06
+tororo_corr,cell_area_um2,343591
+tororo_corr,core_area_um2,9.24739e+06
+tororo_corr,die_area_um2,9.24739e+06
 tororo_corr,excepted_endpoints,0
-tororo_corr,exceptions,2
-tororo_corr,hold_slack_ns,0.03622
+tororo_corr,exceptions,1
+tororo_corr,hold_slack_ns,0.040458
 tororo_corr,period_ns,8.33
 tororo_corr,power_mw,116.221
-tororo_corr,setup_slack_ns,0.119287
+tororo_corr,setup_slack_ns,0.196526
 tororo_corr,synth_cells,7519
-tororo_corr,timed_endpoints,14250
+tororo_corr,timed_endpoints,17477
 tororo_corr,wire_length_um,1.67777e+06
