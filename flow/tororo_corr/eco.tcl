@@ -51,11 +51,13 @@ proc read_timing {mode} {
 }
 
 set report $out_dir/5_3_eco.rpt
-set channel [open $report w]
-puts $channel "Slack on the routed top level, extracted, before repair (ns)"
+# Named apart from the channel that clock_measure.tcl opens and closes at
+# the global level when it reads the partition's mean register latency.
+set report_channel [open $report w]
+puts $report_channel "Slack on the routed top level, extracted, before repair (ns)"
 foreach mode {shift func} {
     read_timing $mode
-    report_slack_summary $channel $mode
+    report_slack_summary $report_channel $mode
 }
 
 set cells_before [llength [$block getInsts]]
@@ -230,11 +232,11 @@ proc read_routed {mode} {
 }
 
 global_route -start_incremental
-puts $channel ""
-puts $channel "Slack at the new global route, before its repair (ns)"
+puts $report_channel ""
+puts $report_channel "Slack at the new global route, before its repair (ns)"
 foreach mode {shift func} {
     read_routed $mode
-    report_slack_summary $channel $mode
+    report_slack_summary $report_channel $mode
 }
 set cells_routed [llength [$block getInsts]]
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
@@ -247,11 +249,11 @@ set moved_routed [legalise_new]
 global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt
 puts "eco: [expr {[llength [$block getInsts]] - $cells_routed}] cells added at global route, $moved_routed placed anew"
 
-puts $channel ""
-puts $channel "Slack at the new global route, after its repair (ns)"
+puts $report_channel ""
+puts $report_channel "Slack at the new global route, after its repair (ns)"
 foreach mode {shift func} {
     read_routed $mode
-    report_slack_summary $channel $mode
+    report_slack_summary $report_channel $mode
 }
 
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
@@ -280,10 +282,10 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 
-puts $channel ""
-puts $channel "Cells added on the extracted database: [expr {$cells_after - $cells_before}]"
-puts $channel "Cells added at the new global route: [expr {[llength [$block getInsts]] - $cells_routed}]"
-close $channel
+puts $report_channel ""
+puts $report_channel "Cells added on the extracted database: [expr {$cells_after - $cells_before}]"
+puts $report_channel "Cells added at the new global route: [expr {[llength [$block getInsts]] - $cells_routed}]"
+close $report_channel
 
 global_connect
 report_design_area
