@@ -7,8 +7,10 @@ assembled layout with its four ``corr_part`` instances, an abstract, timing
 models at three corners, the gate-level netlist, extracted parasitics and
 the constraints of both modes. These notes give what the chip must provide
 and what it may rely on. Every figure names the run that made it: run
-T10b for the top level and run P12 for the partition, as recorded in the
-project's table of runs. The block is not signed off (section 10).
+T13 for the top level and run P14 for the partition, as recorded in the
+project's table of runs, unless a section names another. The outline and
+pins of runs T12 and T13 are the same. The block is not signed off
+(section 10).
 
 1. Outline and orientation
 ==========================
@@ -18,17 +20,17 @@ be placed in orientation R0, so that the stream pins face the channelizer
 to the west, the output pins face the readout block to the east and the
 clock pin sits on the south edge. No other orientation keeps those edges.
 
-The outline of run T10b is given in the table below.
+The outline of runs T12 and T13 is given in the table below.
 
-.. table:: Outline of ``tororo_corr`` (run T10b)
+.. table:: Outline of ``tororo_corr`` (runs T12 and T13)
 
    ==================================  ====================================
    Item                                Value
    ==================================  ====================================
-   Die                                 3,750.72 x 2,400.30 um (1.56:1)
-   Band of the top's own cells         y 1,103.76 to 1,300.32 um
-   Vertical channel                    x 1,856.16 to 1,894.56 um (38.40 um)
-   Partition outline                   1,836.00 x 1,077.30 um (run P12)
+   Die                                 3,828.48 x 2,415.42 um (1.59:1)
+   Band of the top's own cells         y 1,111.32 to 1,307.88 um
+   Vertical channel                    x 1,895.04 to 1,933.44 um (38.40 um)
+   Partition outline                   1,874.88 x 1,084.86 um (run P14)
    ``u_part0``                         R0, north-west
    ``u_part1``                         MY, north-east
    ``u_part2``                         MX, south-west
@@ -47,30 +49,31 @@ Every signal pin is a 0.20 um wide shape that reaches 1 um into the die
 from its edge. Edge pins alternate between Metal3 and Metal5 on the west
 and east edges, and the clock pin is on Metal4. The signal pins of the
 west and east edges all lie within the height of the band, between
-y 1,105.86 and 1,298.22 um.
+y 1,113.42 and 1,305.78 um.
 
-The pins are grouped by edge as follows (run T10b). Positions are the pin
+The pins are grouped by edge as follows (run T12). Positions are the pin
 centres, measured along the edge from the die's lower left corner.
 
-.. table:: Pin groups of ``tororo_corr`` (run T10b)
+.. table:: Pin groups of ``tororo_corr`` (run T12)
 
    ===============================  =====  ===============  ===========================
    Ports                            Side   Layers           Position (um)
    ===============================  =====  ===============  ===========================
-   ``in_data``                      west   Metal3, Metal5   1,117.62 to 1,286.46
-   ``in_frame``, ``in_valid``       west   Metal5, Metal3   1,286.88 and 1,287.72
-   ``rst_n``                        west   Metal5           1,105.86
-   ``scan_en``                      west   Metal3           1,106.28
-   ``scan_in``                      west   Metal3, Metal5   1,107.12 to 1,298.22
-   ``out_data``                     east   Metal3, Metal5   1,138.62 to 1,263.78
-   ``out_last``, ``out_valid``      east   Metal5, Metal3   1,265.46 and 1,267.56
-   ``out_ready``                    east   Metal3           1,136.52
-   ``scan_out``                     east   Metal3, Metal5   1,105.86 to 1,298.22
-   ``clk``                          south  Metal4           1,875.36 (die centre)
+   ``in_data``                      west   Metal3, Metal5   1,125.18 to 1,294.02
+   ``in_frame``, ``in_valid``       west   Metal5, Metal3   1,294.44 and 1,295.28
+   ``rst_n``                        west   Metal5           1,113.42
+   ``scan_en``                      west   Metal3           1,113.84
+   ``scan_in``                      west   Metal3, Metal5   1,114.68 to 1,305.78
+   ``out_data``                     east   Metal3, Metal5   1,146.18 to 1,271.34
+   ``out_last``, ``out_valid``      east   Metal5, Metal3   1,273.02 and 1,275.12
+   ``out_ready``                    east   Metal3           1,144.08
+   ``scan_out``                     east   Metal3, Metal5   1,113.42 to 1,305.78
+   ``clk``                          south  Metal4           1,914.24 (die centre)
    ===============================  =====  ===============  ===========================
 
 The full pin assignment is listed below. It is generated from the final
-database of the top, so it matches the delivered abstract.
+database of the top (run T12) by ``make pin-tables``, so it matches the
+delivered abstract.
 
 .. include:: integration_pins.rst
 
@@ -247,23 +250,28 @@ drivers and diodes, on the pin's layer. The block's own wires are checked
 by its sign-off and are not included. The chip's antenna check must read
 these values against the chip's wire to each pin. No input but ``clk``
 has a diode behind its pin, so a long chip route to an input needs the
-chip's own diode or a jumper. The values of run T10b are given in the
-table below.
+chip's own diode or a jumper. Inside the block, every partition input pin
+has a diode beside it, and the top's own routes to the partition pins are
+guarded by diodes beside the pins. The values of run T12 are given in the
+table below; the ports and their buffers are the same in run T13, whose
+abstract was not read for this table.
 
-.. table:: Antenna values at the pins (run T10b, um2)
+.. table:: Antenna values at the pins (run T12, um2)
 
    ===============================  ==================  ==================
    Ports                            Gate area           Diffusion area
    ===============================  ==================  ==================
    ``clk``                          0.1092              2.0154
    ``in_data``                      0.1092 to 0.2132    none
-   ``in_frame``, ``in_valid``       0.1807              none
+   ``in_frame``                     0.1092              none
+   ``in_valid``                     0.2132              none
    ``out_ready``                    0.3146              none
    ``rst_n``                        0.1092              none
-   ``scan_en``                      0.1807              none
-   ``scan_in``                      0.1092 to 0.1807    none
-   ``out_data``, ``scan_out``       none                0.6772 to 0.7086
-   ``out_valid``, ``out_last``      none                0.6772
+   ``scan_en``                      0.2132              none
+   ``scan_in``                      0.1092              none
+   ``out_data``, ``out_last``,      none                0.7068
+   ``out_valid``
+   ``scan_out``                     none                0.6772 to 0.7068
    ===============================  ==================  ==================
 
 9. Delivered views

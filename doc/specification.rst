@@ -305,6 +305,41 @@ crosses a macro except on Metal5. Top signals use Metal1 to TopMetal1 and
 stay in the band and the channels. TopMetal2 carries only the top's power
 straps, on the chip's strap pitch.
 
+7.3 Built floorplan
+-------------------
+
+The built die of runs T12 and T13 is 3,828.48 x 2,415.42 um (1.59:1), with
+the partition outline of 1,874.88 x 1,084.86 um from section 7.1. The
+instances stand as the table below gives, in die coordinates (um).
+
+.. table:: Partition instances on the built die
+
+   ============  ===========  ======================  ======================
+   Instance      Orientation  Lower left              Upper right
+   ============  ===========  ======================  ======================
+   ``u_part0``   R0           20.16, 1,310.28         1,895.04, 2,395.14
+   ``u_part1``   MY           1,933.44, 1,310.28      3,808.32, 2,395.14
+   ``u_part2``   MX           20.16, 22.68            1,895.04, 1,107.54
+   ``u_part3``   R180         1,933.44, 22.68         3,808.32, 1,107.54
+   ============  ===========  ======================  ======================
+
+The top's own cells are placed in the band from y 1,111.32 to 1,307.88 um
+(196.56 um), between the north and south partitions. The vertical channel
+runs from x 1,895.04 to 1,933.44 um (38.40 um) and carries the clock trunk
+from the south pin at x 1,914.24 um up to the band. Each partition's pins
+lie on its neck edge over 299.3 um next to the channel: x 1,586.3 to
+1,885.6 um for ``u_part0`` and ``u_part2``, and x 1,942.9 to 2,242.2 um for
+``u_part1`` and ``u_part3``, so that the four necks meet across the band at
+the die's vertical centre line. The top's supply straps are horizontal on
+TopMetal2, 32 for each net, 2.2 um wide, on the chip's pitch of 75.6 um;
+the integration notes give their positions (*Tororo-CORR integration
+notes*, section 4).
+
+.. figure:: ../runs/pictures/top_route.png
+   :width: 60%
+
+   The routed top level of run T12 with its four partitions.
+
 8. Clock, reset and scan
 ========================
 

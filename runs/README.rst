@@ -43,6 +43,8 @@ figure.
                        Metal5                            (stopped)
    P13   corr_part     Pin strip kept out on Metal3 and  sign-off      +0.062    0         +0.044     0         0      1,063,567    corr_part_closure
                        Metal5
+   P14   corr_part     Clock wire on Metal3 at the       sign-off      +0.040    0         +0.056     0         0      1,062,014    corr_part_clock_balance
+                       tree stage, late branches
    T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
    T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
    T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
@@ -72,6 +74,10 @@ figure.
    T10b  tororo_corr   Hold stage without sg13g2_buf_1   sign-off      +0.119    0         +0.036     0         0      -            top_route, check_antenna_strict
    T11   tororo_corr   Rebuilt on P13 with the new       sign-off      +0.119    0         +0.048     0         0      -            top_route
                        constraints                       (part)
+   T12   tororo_corr   Rebuilt on P14, budget views,     sign-off      +0.197    0         +0.040     0         0      -            top_route
+                       sg13g2_buf_2 port buffers
+   T13   tororo_corr   Views with clk transition, top    final         +0.236    0         +0.041     0         -      -            top_route
+                       balanced to partition mean
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -88,6 +94,11 @@ Runs P13a to P13 rebuilt the partition from synthesis on the outline for
 53% (1,874.88 x 1,084.86 um), and run T11 the top on it with the committed
 constraints. Run T11 had the timing, electrical, placement, routing and
 antenna checks of sign-off only.
+
+Run P14 rebuilt the partition from its floorplan stage with the tree
+changes of commit 5be6a51, and run T12 the top on it from synthesis; both
+had whole sign-off runs (``signoff run --record`` for P14, ``make
+signoff-top`` for T12).
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline
 (1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 to P10 on the

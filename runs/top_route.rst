@@ -470,3 +470,136 @@ the two worst were read in the final database: each is the port's
 stage's capacitance repair, which reads the resized database's extraction,
 left them; why was not read. DRC, LVS, IR and the bench checks were not run
 on run T11.
+
+13. Top rebuilt on run P14 against the budget views (run T12)
+=============================================================
+
+Run T12 rebuilt the top from synthesis on partition P14 (*Partition: clock
+tree balanced for the skew through both levels*) with the flow of commit
+5be6a51. Two changes were for the misses of run T11:
+
+- Port buffers are ``sg13g2_buf_2`` (``buffer_ports -buffer_cell``), whose
+  limit is 600 fF. The repairs time a new net from placement, which lay
+  about 30% under the extraction on the 1,150 um stream nets of run T11.
+- The top's flow reads the partition's budget views: copies of each
+  corner's view, written in the same session, with every input's hold
+  constraint raised to the minimum budget. The minimum budget of every
+  input is 0 ns from the partition's reference register, whose early clock
+  arrival the copy takes (0.851 ns at the fast corner, 1.878 ns at the slow
+  one). Sign-off and the hand-off read the plain views.
+
+The tree stage's hold repair added 1,063 and then 19 hold buffers against
+the budget views. The flow's final report read:
+
+.. code-block:: text
+
+   shift    fast   setup   22.878  ...   hold    0.034
+   func     slow   setup    0.197  ...   hold    0.266
+   func     fast   setup    2.003  ...   hold    0.040
+
+The whole ``make signoff-top`` on run T12 printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1705 s
+   PASS  lvs          10 of 10 items passed, 410 s
+   PASS  ir           2 of 2 items passed, 461 s
+   FAIL  electrical   19 of 20 items passed, 65 s
+         fail pending/capacitance: nothing fails under the pending row tororo_corr:electrical:capacitance: remove the row
+   FAIL  record       13 of 17 items passed, 0 s
+         fail die_area_um2: 9.2474e+06, recorded as 9.0028e+06 (within 1.8e+05)
+   OPEN  levels       0 of 1 items passed, 0 s
+   figures: ... power_mw=115.52 period_ns=8.33 setup_slack_ns=0.19653 hold_slack_ns=0.040458 timed_endpoints=17477 exceptions=1 ...
+   SIGNOFF FAIL tororo_corr (not signed off): 28 passed; failed: electrical, record; open: levels; not applicable: frozen, rebuilt, faults
+
+The capacitance check passes, so its pending row was removed, and the
+recorded figures still came from the outline before run P13; they were
+rewritten by ``signoff run --record`` with the design, placement, slack,
+exceptions and constrained checks on run T12 (commit 6b3769e). The only
+open item of substance is ``levels``, the partition's mutant draw. IR drop
+is 0.70% on VDD and 0.66% on VSS; the workload run draws 115.5 mW.
+
+The project's checks on the final databases of runs T12 and P14 read:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.392 max 5.053 mean 4.760 ns, skew 0.662 ns
+   clock_tree:   top        3194 sinks, 4.501 to 4.767 ns
+   clock_tree: FAIL 6_final slow: insertion delay 4.392 to 5.053 ns is outside 4.40 to 5.10 ns
+   flat_timing: hold   func  fast   worst   -0.038 ns  from out_data[5]$_DFFE_PP_/Q  to scan_out[23]
+   flat_timing:   u_part3/scan_in[1]             min flat  -0.016 budget   0.000 margin  -0.016
+   flat_timing:   u_part0/scan_in[1]             min flat  -0.015 budget   0.000 margin  -0.015
+   flat_timing: FAIL 6_final func fast: hold WNS -0.038 ns, 5 partition port checks worse than the budget
+
+The skew now meets its limit (0.662 ns against 0.7), and the earliest sink
+is 8 ps under the window. Flat timing got worse at the fast corner: five
+``scan_in`` budgets miss by up to 16 ps, and a top-level output path
+misses hold by 38 ps. Three causes were read from the tree:
+
+- The partition's views were written with an ideal edge at ``clk``. In
+  place, the clock taps give 0.176 to 0.180 ns of transition at the slow
+  corner, and the partition's registers arrived about 0.03 ns later after
+  the pin than the views said. The budget copies' floor is that much early
+  too, which is what the ``scan_in`` misses show.
+- The top's tree stage balanced its registers to the midpoint of the
+  views' latency range (1.96 ns), while the mean over the partition's
+  flops lies 0.15 ns later. The flat mean clock arrival, from which the
+  top's port budgets count, includes the partitions' registers, so the
+  top's own registers, at 4.501 to 4.767 ns against the partitions' mean of
+  about 4.79 ns, launch ``scan_out`` early.
+- The tree stage read the top's registers at 4.725 to 4.882 ns and the
+  partition pins at 2.786 ns; the extracted database read 4.501 to 4.767
+  and 2.729 ns. The top's clock wires lay mostly on Metal3 and Metal2 (70
+  and 37 of 113 mm), which the platform's 2.49 ohm/um overstates, as it
+  did in the partition.
+
+A what-if in the timing session (``replace_cell``, not applied) showed that
+sizing one trunk buffer down (``clock_trunk_3`` to ``sg13g2_buf_8``) would
+move every sink 0.020 ns later and bring the range inside the window. It
+was not used, since the three causes above are in the flow and the next
+run (T13) takes them at their source.
+
+14. Views timed with the clock taps' transition, top balanced to the mean (run T13)
+===================================================================================
+
+Run T13 rebuilt the top from synthesis on partition P14 with the flow of
+commit 2541928 and the ECO stage's fix of commit a44bb66 (the ECO stage had
+stopped on a report channel that ``clock_measure.tcl`` now also uses). The
+partition's views were written with 0.18, 0.11 and 0.07 ns of transition
+at ``clk`` (slow, typical, fast), and each view session wrote the flops'
+mean latency beside its view (2.107 ns at the slow corner). The top's tree
+stage balanced its registers to that mean, and estimated its clock wires
+with Metal3's resistance and capacitance.
+
+The tree stage printed ``partition latency 1.720 to 2.349 ns, registers'
+mean 2.107 ns`` and read the top's registers at 4.800 to 4.948 ns, the
+partitions' at 4.432 to 5.069 ns. The flow's final report read setup +0.236
+ns (slow, functional) and hold +0.041 ns (fast). The project's checks on the
+final databases of runs T13 and P14 read:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.357 max 5.005 mean 4.756 ns, skew 0.648 ns
+   clock_tree:   top        3194 sinks, 4.653 to 4.971 ns
+   clock_tree: FAIL 6_final slow: insertion delay 4.357 to 5.005 ns is outside 4.40 to 5.10 ns
+   flat_timing: setup  func  slow   worst    0.062 ns  from u_part1/u_rotate.g_multiply[0].s[0]$_DFF_P_/Q  to u_part1/u_rotate.rotated[15]$_DFF_P_/D
+   flat_timing: hold   func  fast   worst    0.032 ns  from u_merge.capture[701]$_DFF_P_/Q  to scan_out[26]
+   flat_timing: PASS 6_final func fast
+   flat_timing:   u_part0/dmp_data[7]            min flat  -0.023 budget   0.000 margin  -0.023
+   flat_timing: FAIL 6_final func slow: 2 partition port checks worse than the budget
+
+Flat timing has no negative slack in either mode or corner, and every
+budget is met at the fast corner, the ``scan_in`` misses of run T12
+included. Two minimum budgets of partition outputs miss at the slow corner
+(``u_part0`` ``dmp_data[6]`` and ``[7]``, 19 and 23 ps), which the
+partition's own closure owns. The top's registers now sit inside the
+partitions' range (4.653 to 4.971 ns), and the skew is 0.648 ns.
+
+The window got worse: the earliest sink is 43 ps under 4.4 ns. In place,
+the partition's sinks lie 1.676 to 2.305 ns after its pin, as in run T12,
+while the views written with 0.18 ns at ``clk`` say 1.720 to 2.349 ns: the
+transition overstates the in-place latency by 0.044 ns, where the ideal
+edge understated it by 0.03 ns. The top centred the range it read from the
+views (4.402 to 5.046 ns in its final report), so the real range sits 0.044
+ns low. A transition between the two, or centring on the flat range, is the
+next step; it was not run.

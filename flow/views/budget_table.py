@@ -8,9 +8,9 @@ flat timing check's logs.
 The budgets come from flow/sdc/corr_part_func.sdc, corr_part_shift.sdc and
 corr_part_common.sdc; the worst margin of each pin group in each placed
 instance comes from the logs of `make check-flat` (build/checks/logs/
-flat_STAGE_MODE_CORNER.log), setup at the slow corner and hold at the fast
-one. A log that is missing, or a group or instance that a log does not
-give, stops the script.
+flat_STAGE_MODE_CORNER.log), setup at the slow corner and hold at the worse
+of both corners. A log that is missing, or a group or instance that a log
+does not give, stops the script.
 
     python3 flow/views/budget_table.py STAGE RUN OUTPUT
 """
@@ -111,8 +111,8 @@ def main():
         "pin group is given below with the worst margin that the flat timing",
         "check read in each instance, across both levels with extracted",
         f"parasitics (run {run}, stage {stage}). A positive margin is inside",
-        "the budget and a negative one is a miss. The maximum budget is checked at the slow corner and the",
-        "minimum at the fast corner; every minimum budget is 0 ns. In functional",
+        "the budget and a negative one is a miss. The maximum budget is checked at the slow corner, and the",
+        "minimum at both corners, the worse of the two given; every minimum budget is 0 ns. In functional",
         "mode ``scan_en`` is held at 0 and not timed.",
         "",
     ]
@@ -129,7 +129,7 @@ def main():
                   f".. table:: Port budget and margins, {title.lower()} (ns)",
                   "",
                   "   ================  ======  ======  ======  ==================================  ==================================",
-                  "   Group             Kind    Max     Min     Max margin (slow)                   Min margin (fast)",
+                  "   Group             Kind    Max     Min     Max margin (slow)                   Min margin (worse corner)",
                   "   ================  ======  ======  ======  ==================================  =================================="]
         for group in groups:
             kind = kind_of(group, ports)
@@ -141,11 +141,12 @@ def main():
                 maximum = numbers["input_arrival"]
             setup, hold = [], []
             for instance in INSTANCES:
-                for table, side, index in ((slow, setup, 0), (fast, hold, 1)):
+                for table in (slow, fast):
                     if (instance, group) not in table:
                         fail(f"{mode}: no {group} row for {instance}")
-                    row = table[(instance, group)]
-                    side.append(margin_text(None if row is None else row[index]))
+                slow_row, fast_row = slow[(instance, group)], fast[(instance, group)]
+                setup.append(margin_text(None if slow_row is None else slow_row[0]))
+                hold.append(margin_text(None if fast_row is None else min(slow_row[1], fast_row[1])))
             lines.append(f"   {'``' + group + '``':<16}  {kind:<6}  {maximum:<6.2f}  {0.0:<6.2f}  "
                          f"{' '.join(setup):<34}  {' '.join(hold):<34}")
         lines += ["   ================  ======  ======  ======  ==================================  ==================================",

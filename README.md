@@ -11,17 +11,19 @@ and 16 SRAM macros.
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
 **Status: not signed off.** Both levels are routed at full size, with GDS.
-The partition was rebuilt as run P13 on an outline sized for 53% (routed
-at 52.9%), with a diode beside every input pin and the scan enable timed
-in shift mode; its whole `signoff run` is OPEN only on its mutant draw
-(25 of 30 caught, bar 85%), which no port test can raise (*Tororo-CORR
-verification*, section 6). The top was rebuilt on it with the committed
-constraints as run T11 (setup +0.119 ns, hold +0.048 ns in sign-off's
-timing checks); only part of sign-off was run on it, and its capacitance
-check fails on four input buffers. Flat timing across both levels has no
-negative slack, with three hold port checks 2 to 9 ps short of the budget,
-and the clock tree check misses its window by 0.092 ns. Every open item is
-in `signoff/pending` with its figure and cause.
+The partition (run P14, its clock tree balanced) has a whole `signoff run`
+that is OPEN only on its mutant draw (25 of 30 caught, bar 85%), which no
+port test can raise (*Tororo-CORR verification*, section 6); the top's
+`levels` check is open on it. The top of run T12 had a whole sign-off run
+in which every other check passed once its bookkeeping was brought level
+(commit 6b3769e). The latest top, run T13, closes against the partitions'
+budget views: flat timing has no negative slack in either mode or corner
+and meets every budget at the fast corner, but two partition output
+budgets miss by up to 23 ps at the slow corner, and the clock tree meets
+its skew (0.648 ns) but sits 43 ps under its window. A `make signoff` from
+a clean checkout was running when this was written; it is not yet
+reported here. Every open item is in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -31,35 +33,35 @@ results. Each figure names the run that made it; the runs are described in
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.062 ns, hold +0.044 ns (fast corner), both modes, `scan_en` timed in shift | P13, `signoff run` |
-| Clock, top level | as above | setup +0.119 ns, hold +0.048 ns (fast corner), both modes (sign-off's timing checks only) | T11, `signoff run --only` |
-| Flat timing, both levels | no negative slack, partition ports within budget | both modes: setup +0.062 ns, hold +0.021 ns; 3 of 2,848 hold port checks over budget by 2 to 9 ps at the fast corner (missed) | T11 and P13, `make check-flat CHECK_STAGE=6_final` |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.040 ns, hold +0.056 ns, both modes, `scan_en` timed in shift | P14, `signoff run` |
+| Clock, top level | as above | setup +0.197 ns, hold +0.040 ns (fast corner), both modes | T12, `make signoff-top` |
+| Clock, top level, latest | as above | flow's final report: setup +0.236 ns, hold +0.041 ns | T13 (no sign-off run yet) |
+| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.062 ns, hold +0.032 ns; every budget met at the fast corner; 2 of 2,848 minimum budgets missed at the slow corner by 19 and 23 ps (missed) | T13 and P14, `make check-flat CHECK_STAGE=6_final` |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
 | Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6 |
-| Partition utilization | 53% routed, within half a point | 52.9% routed | P13, `make check-part-final` |
-| Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T11, P13 |
-| Channels between partitions | at most 40 um | 38.4 um | T6 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.434 to 5.192 ns, skew 0.759 ns (missed); run T10b on P12 had 4.450 to 5.060 ns and 0.610 ns | T11 and P13, `make check-clock CLOCK_STAGE=6_final` |
-| Partition clock | (part of the above) | latency 2.33 ns mean from its pin, skew 0.589 ns | P12 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.70% | P13, T10b |
-| Power | (no target) | partition 23.6 mW, whole chip 116.2 mW in the workload run | P13, T10b |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; shift simulation passes on the final databases | P12 and T10b, `make check-scan CHECK_STAGE=6_final` |
-| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P13, T10b |
-| Antennas | kit's limits | sign-off's check passes at both levels, the partitions' inputs included; a diode beside each of the partition's 153 data and control inputs | P13, T11 |
-| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P13, T10b |
+| Partition utilization | 53% routed, within half a point | 52.9% routed | P14, `make check-part-final` |
+| Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T12, P14 |
+| Channels between partitions | at most 40 um | 38.4 um | T12 |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.357 to 5.005 ns (missed by 43 ps), skew 0.648 ns; run T12 had 4.392 to 5.053 ns and 0.662 ns | T13 and P14, `make check-clock CLOCK_STAGE=6_final` |
+| Partition clock | (part of the above) | 2.149 to 2.809 ns from its pin (spread 0.660 ns, was 0.770 in P13) | P14 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.70% | P13, T12 |
+| Power | (no target) | partition 23.5 mW, whole chip 115.5 mW in the workload run | P14, T12 |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P14 and T10b |
+| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P14, T12 |
+| Antennas | kit's limits | sign-off's check passes at both levels; a diode beside each of the partition's 153 data and control inputs | P14, T12 |
+| Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P14, T12 |
 
-Figures of runs P12, T6 and T10b come from databases built on 2026-12-24
-at commit fa47561 and from the `signoff run` of each (*Partition: last
-repair on the routed database* and *Top level: placement, clock tree and
-routing*). Run P13 is the committed partition flow (*Partition: outline at
-53%, pin diodes and the scan enable in shift*). Run T11 is the top rebuilt
-on it with the committed constraints (*Top level: placement, clock tree and
-routing*, section 12); it had only part of sign-off. The bench, coverage and mutant figures come from the sign-off runs
-and from CI. The cell counts are those of runs T6 and P12.
+Run P14 is the partition of commit 5be6a51 (*Partition: clock tree
+balanced for the skew through both levels*), with a whole `signoff run
+--record`. Run T12 is the top of commit 5be6a51 with `make signoff-top`,
+and run T13 the top of commits 2541928 and a44bb66 with the flow's
+reports and the project's checks only (*Top level: placement, clock tree
+and routing*, sections 13 and 14). The cell counts are those of runs T6
+and P12; the scan shift simulation was last run on runs T10b and P12.
 
 ## RTL freeze and outlines
 
@@ -83,10 +85,11 @@ insertion window and skew through both levels; DRC, LVS and IR at both
 levels; CI with the top's floorplan check; `make signoff`; hand-off views
 (`make views`) and integration notes.
 
-Closed in the latest runs: the partition's utilization (52.9% routed, run
-P13); a guard diode beside every partition input pin, in its abstract's
-antenna values; `scan_en` timed in shift mode at both levels; the top's
-output load of 95 fF; the corrected size of the top's own logic.
+Closed in the latest runs: the top's input capacitance (sg13g2_buf_2 port
+buffers, run T12); the skew through both levels (0.648 ns, run T13, was
+0.759); flat timing without negative slack and every hold budget at the
+fast corner met, since the top closes against the partitions' budget
+views (run T13).
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
@@ -96,16 +99,14 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   sign-off because the bench must not reach inside the design
   (*Tororo-CORR verification*, section 6). Because the partition is open,
   the top's `levels` check is open too.
-- The top on run P13 (run T11) has not had a whole `signoff run`; in a
-  run of the timing, electrical, placement, routing and antenna checks its
-  capacitance check failed on four input buffers (316 fF at most, limit
-  300 fF). DRC, LVS, IR and the bench checks were not run on it.
-- The clock tree of run T11 misses its window (4.434 to 5.192 ns, skew
-  0.759 ns); the cause was not read.
-- Flat timing (run T11): no negative slack, but three hold port checks
-  miss the budget by 2 to 9 ps at the fast corner. The top's stages close
-  timing against the partitions' views, not against the budget; closing
-  the top against the budget at every partition pin was not attempted.
+- The clock window (run T13): 4.357 to 5.005 ns against 4.4 to 5.1 ns. The
+  partition's views, written with 0.18 ns of transition at `clk`, overstate
+  its in-place latency by 0.044 ns, and the top centred that range.
+- Flat timing (run T13): two minimum budgets of `u_part0` `dmp_data`
+  outputs miss by 19 and 23 ps at the slow corner.
+- Run T13 has had no whole `signoff run` of its own yet.
+- The scan shift simulation and the four-state check were last run on
+  runs T10b and P12, not on runs T12, T13 or P14.
 - The layer on which each partition pin's diode is joined was not checked.
 - The top's guard diodes are joined wherever the router joins them; they
   were not moved to the lowest layer.
@@ -120,6 +121,7 @@ Open, each with its figure in `signoff/pending` where it is a miss:
 | `doc/verification.rst` | Reference model, testbench checks and runs |
 | `doc/integration.rst` | Integration notes: outline, pins, clock, power, budgets, resets, scan, antennas, known misses |
 | `doc/integration_pins.rst`, `doc/partition_pins.rst` | Pin tables, generated by `make pin-tables` |
+| `doc/partition_budget.rst` | The partition's port budget by group and mode with each instance's worst margin, generated by `make budget-table` from the flat timing logs |
 | `runs/README.rst` | Table of runs and their records |
 
 ## Tools
@@ -157,8 +159,8 @@ databases. It starts no flow stage, so `make final-part`, `make part-views`
 and `make final-top` come first, and it fails if an input is missing, if
 the partition's views are older than its final database, or if an input is
 rewritten while it runs. The views are never committed. They were built
-from runs P12 and T10b during development; they have not yet been built
-from runs P13 and T11.
+from runs P14 and T12 (`make views`, all files written and the SDC read
+back); they have not been built from run T13.
 
 | File | Made by |
 |---|---|
