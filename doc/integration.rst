@@ -98,24 +98,24 @@ insertion delay of 5.1 ns. The port budgets of section 5 assume that the
 neighbours' trees are no more than 0.7 ns later than this block's mean
 arrival.
 
-The measured insertion delays of run T10b (with the partition of run P12)
-are given in the table below.
+The measured insertion delays of run T13 (with the partition of run P14)
+are given in the table below, from the project's clock check on the flat
+netlists with extracted parasitics.
 
-.. table:: Clock insertion from ``clk``, slow corner (run T10b)
+.. table:: Clock insertion from ``clk``, slow corner (run T13)
 
    ==============================  ===============  ==============
-   Figure                          Limit            Run T10b
+   Figure                          Limit            Run T13
    ==============================  ===============  ==============
-   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.450 to 5.060
-   Insertion, top registers        4.4 to 5.1 ns    4.489 to 4.754
-   Insertion, partition sinks      4.4 to 5.1 ns    4.471 to 5.060
-   Skew over all sinks             0.7 ns           0.610
+   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.357 to 5.005
+   Insertion, top registers        4.4 to 5.1 ns    4.653 to 4.971
+   Insertion, partition sinks      4.4 to 5.1 ns    4.357 to 5.005
+   Skew over all sinks             0.7 ns           0.648
    ==============================  ===============  ==============
 
-Each accumulator macro is clocked 0.126 to 0.168 ns ahead of the
-registers that capture its read data. The fast corner was not measured on
-the final databases. The mean arrival at the top's own registers at each
-corner is stated in the header of each delivered SDC file.
+The earliest sinks lie 43 ps under the window (section 10). The mean
+arrival at the top's own registers at each corner is stated in the header
+of each delivered SDC file.
 
 4. Power
 ========
@@ -138,12 +138,12 @@ The measured drops are given in the table below.
    ============  ==========  ======================  =====
    Level         Share       Measured                Run
    ============  ==========  ======================  =====
-   Top level     1.5%        0.70% and 0.62%         T10b
-   Partition     1.5%        0.08%                   P12
+   Top level     1.5%        0.70% and 0.66%         T12
+   Partition     1.5%        0.07%                   P13
    ============  ==========  ======================  =====
 
-In the workload run of the testbench the block draws 116.2 mW (run T10b).
-The partition's own sign-off reads 23.7 mW for one partition (run P12).
+In the workload run of the testbench the block draws 115.5 mW (run T12).
+The partition's own sign-off reads 23.5 mW for one partition (run P14).
 
 5. Port timing
 ==============
@@ -181,10 +181,10 @@ In functional mode ``scan_en`` must be held at 0, and it is not timed. In
 shift mode it is timed from its pin, so that every scan multiplexer and
 clock gate sees it change within half a shift cycle.
 
-Run T10b was closed against earlier constraints, with 10 fF on every
-output and ``scan_en`` held at 1 in shift mode. The budgets above are
-those of the current constraints, from which the delivered SDC files are
-written, and the next runs of both levels close against them.
+Runs T12 and T13 were closed against these budgets. The top's flow reads
+copies of the partition's views whose input hold constraints are raised to
+the partition's minimum budget, so that the top meets the partition's
+budget at every partition pin (*Tororo-CORR partition port budget*).
 
 The delivered SDC files stand alone. The flow's constraints find the mean
 arrival at run time through a procedure of the sign-off installation, and
@@ -222,7 +222,8 @@ on the east edge, with one ``scan_en`` for all of them. Chain ``8k + j``
 (``k`` from 0 to 3, ``j`` from 0 to 7) threads chain ``j`` of ``u_partk``
 together with top flops, and chains 32 and 33 hold top flops only. The
 chains' pins run from north to south in the order 0 to 15, 32, 33, 16 to
-31, on both edges. The chains of run T10b are given in the table below.
+31, on both edges. The chains of run T10b are given in the table below;
+the top and partition flops and the chain order are unchanged since.
 
 .. table:: Scan chains (run T10b, partition run P12)
 
@@ -308,20 +309,18 @@ The block is not signed off. The following items stand open, each with
 its figure:
 
 - The partition's mutant draw catches 25 of 30 mutants against a bar of
-  85% (run P12). No legal input tells the survivors from the design at the
+  85% (run P14). No legal input tells the survivors from the design at the
   ports. Because the partition is open, the top's sign-off is open on it
-  too (run T10b), though every other check of the top passes.
-- Flat timing across both levels misses by a few picoseconds (run T10b
-  with P12): setup -0.011 ns at the slow corner and hold -0.012 ns at the
-  fast corner, with 12 and 124 of 2,848 partition port checks over their
-  budget by up to 0.058 ns, mostly ``cfg_data`` of ``u_part2`` and
-  ``scan_in`` of ``u_part1``. The top closes timing against the
-  partition's views, which the partition's port budget does not bound.
-- A strict reading of the top's assembled GDS, in which no diode relaxes
-  the antenna limit, found 13 gates over a cumulative ratio of 200, up to
-  291.8, ten of them inside a partition near its pin edge (run T10b).
-  Sign-off's antenna check passes them, and the strict reading is no
-  longer run. The partition of run P12 has no diode beside its input
-  pins, where the current partition flow places one.
-- The partition is 54.4% utilized against the specification's 53%
-  (run P12).
+  too (run T12), though every other check of the top passes there.
+- The clock insertion through both levels is 4.357 to 5.005 ns against
+  4.4 to 5.1 ns (run T13); the skew of 0.648 ns meets its limit. The
+  partition's views overstate its in-place latency by 0.044 ns, and the top
+  centred that range.
+- Flat timing across both levels has no negative slack (run T13 with
+  P14), but two minimum budgets of ``u_part0`` ``dmp_data`` outputs miss
+  by 19 and 23 ps at the slow corner.
+- Run T13 has had no whole sign-off run of its own; run T12, with the
+  same floorplan, pins and port buffers, passed every check but the
+  partition's level.
+- The layer on which each partition pin's diode is joined was not checked,
+  and the top's guard diodes were not moved to the lowest layer.

@@ -80,8 +80,8 @@ Closed: the full-size RTL of both levels with its specification, reference
 model and testbench; scan at both levels with the top's chains through the
 partitions' chains; the partition from synthesis to sign-off with its
 abstract and timing views; the top's floorplan, clock trunk and tree,
-routing, repair on the routed database and assembled GDS; the clock
-insertion window and skew through both levels; DRC, LVS and IR at both
+routing, repair on the routed database and assembled GDS; the skew
+through both levels; DRC, LVS and IR at both
 levels; CI with the top's floorplan check; `make signoff`; hand-off views
 (`make views`) and integration notes.
 
