@@ -603,3 +603,16 @@ edge understated it by 0.03 ns. The top centred the range it read from the
 views (4.402 to 5.046 ns in its final report), so the real range sits 0.044
 ns low. A transition between the two, or centring on the flat range, is the
 next step; it was not run.
+
+The sign-off run of ``make signoff`` on the same databases (section 15)
+failed its antenna check on one net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 12 s
+         fail nets: 1 nets break an antenna rule: _4046_ on Metal3 at u_merge.serial_word[141]$_DFF_P_/D (ratio 232.82, at most 200.00)
+
+The flow's own antenna check reads the same net from the ECO stage on.
+Each of the hold stage's three repair rounds inserted one diode on it and
+routed again, and the net still broke the rule after each; why the diodes
+do not relieve it (their place or the layer that joins them) was not read.

@@ -20,9 +20,8 @@ in which every other check passed once its bookkeeping was brought level
 budget views: flat timing has no negative slack in either mode or corner
 and meets every budget at the fast corner, but two partition output
 budgets miss by up to 23 ps at the slow corner, and the clock tree meets
-its skew (0.648 ns) but sits 43 ps under its window. A `make signoff` from
-a clean checkout was running when this was written; it is not yet
-reported here. Every open item is in `signoff/pending` with its figure and
+its skew (0.648 ns) but sits 43 ps under its window. A `make signoff` from a clean checkout
+reproduced run T13 and is reported in the Release 1.0 section. Every open item is in `signoff/pending` with its figure and
 cause.
 
 ## Targets and results
@@ -62,6 +61,42 @@ and run T13 the top of commits 2541928 and a44bb66 with the flow's
 reports and the project's checks only (*Top level: placement, clock tree
 and routing*, sections 13 and 14). The cell counts are those of runs T6
 and P12; the scan shift simulation was last run on runs T10b and P12.
+
+## Release 1.0
+
+Release 1.0 is commit a44bb66, released from its routed databases of runs
+P14 and T13 with the misses below. **It is not signed off.** Its `make
+signoff` was started from a clean checkout of commit 6b3769e on an empty
+build folder, stopped in the top's ECO stage on a script error, and was
+run again on the same build folder after the checkout moved to commit
+a44bb66, which fixes only that script; every stage before it kept its
+input digests. That run printed:
+
+```
+SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants
+SIGNOFF FAIL tororo_corr (not signed off): 26 passed; failed: antenna, electrical, record; open: levels
+  fail nets: 1 nets break an antenna rule: _4046_ on Metal3 at u_merge.serial_word[141]$_DFF_P_/D (ratio 232.82, at most 200.00)
+  fail slew/func/slow_1p08V_125C: 4 pins over; worst u_merge.capture[686]$_DFF_P_/D 5.651 ns (at most 2.507), antenna_guard_1142/A 5.651 ns
+  fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout6239/X 331.3 fF (at most 300)
+  fail wire_length_um: 1.7135e+06, recorded as 1.6778e+06 (within 3.36e+04)
+fourstate: PASS
+check_floorplan: 8 passed, 0 failed
+scan_shift: PASS corr_part 6_final
+scan_shift: PASS tororo_corr 6_final
+flat_timing: FAIL 6_final func slow: 2 partition port checks worse than the budget
+flat_timing: PASS 6_final func fast
+clock_tree: FAIL 6_final slow: insertion delay 4.357 to 5.005 ns is outside 4.40 to 5.10 ns
+make signoff: failed: signoff-top check-flat check-clock
+```
+
+The top's figures in that run: setup +0.236 ns, hold +0.041 ns, 115.8 mW,
+DRC, LVS and IR passing. Against run T12 (commit 5be6a51), whose top
+passed every check but `levels`, run T13 gained flat timing and skew and
+lost the antenna rule on one net, the slew on one net with a guard diode
+(5.65 ns against 2.51) and the capacitance of one fanout buffer in shift
+mode; their causes were not read. The recorded wire length still holds
+run T12's figure. The hand-off views of the release are made by `make
+views` from these databases; they were built from runs P14 and T12 only.
 
 ## RTL freeze and outlines
 
@@ -104,9 +139,9 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   its in-place latency by 0.044 ns, and the top centred that range.
 - Flat timing (run T13): two minimum budgets of `u_part0` `dmp_data`
   outputs miss by 19 and 23 ps at the slow corner.
-- Run T13 has had no whole `signoff run` of its own yet.
-- The scan shift simulation and the four-state check were last run on
-  runs T10b and P12, not on runs T12, T13 or P14.
+- Run T13's sign-off (Release 1.0 run): one net over the antenna ratio,
+  four pins over the slew limit on one net with a guard diode, one fanout
+  buffer at 331 fF in shift mode, and the recorded wire length of run T12.
 - The layer on which each partition pin's diode is joined was not checked.
 - The top's guard diodes are joined wherever the router joins them; they
   were not moved to the lowest layer.
