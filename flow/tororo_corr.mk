@@ -13,9 +13,12 @@ PART_VIEWS     := build/$(PART)/$(PART).lef $(foreach corner,$(CORNERS),build/$(
 # sessions write (flow/scripts/abstract.tcl); sign-off and the hand-off read
 # the plain views.
 PART_FLOW_VIEWS := $(PART_VIEWS) $(foreach corner,$(CORNERS),build/$(PART)/$(PART)_$(corner)_budget.lib \
+                   build/$(PART)/$(PART)_$(corner)_budget_min.lib \
                    build/$(PART)/$(PART)_$(corner)_latency.txt)
 PART_GDS       := build/$(PART)/6_final.gds
 TOP_COMMON     := designs/$(TOP).json flow/$(TOP)/settings.tcl flow/scripts/load.tcl
+# Inputs of every stage that routes
+TOP_ROUTE      := flow/$(TOP)/obstructions.tcl
 TOP_SDC        := flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc
 TOP_SIGNOFF    := build/signoff/$(TOP)_full
 KIT_LEFS        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -81,17 +84,17 @@ build/$(TOP)/4_cts.odb: build/$(TOP)/4_1_cts.odb FORCE
 build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_1_grt.log \
 	    build/$(TOP)/4_cts.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
-	    flow/$(TOP)/global_route.tcl flow/$(TOP)/antenna_guard.tcl \
+	    flow/$(TOP)/global_route.tcl flow/$(TOP)/antenna_guard.tcl $(TOP_ROUTE) \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/global_route.tcl
 
 build/$(TOP)/5_2_route.odb: build/$(TOP)/5_1_grt.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_2_route.log \
-	    build/$(TOP)/5_1_grt.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) flow/$(TOP)/detail_route.tcl \
+	    build/$(TOP)/5_1_grt.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) flow/$(TOP)/detail_route.tcl $(TOP_ROUTE) \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/detail_route.tcl
 
 build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_3_eco.log \
-	    build/$(TOP)/5_2_route.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl \
+	    build/$(TOP)/5_2_route.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl $(TOP_ROUTE) \
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco.tcl
 
@@ -103,7 +106,7 @@ build/$(TOP)/5_3_eco_slow.spef: build/$(TOP)/5_3_eco.odb FORCE
 build/$(TOP)/5_4_size.odb: build/$(TOP)/5_3_eco.odb build/$(TOP)/5_3_eco_slow.spef FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_4_size.log \
 	    build/$(TOP)/5_3_eco.odb build/$(TOP)/5_3_eco_slow.spef build/$(TOP)/5_3_eco_fast.spef \
-	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_size.tcl flow/scripts/reports.tcl \
+	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_size.tcl $(TOP_ROUTE) flow/scripts/reports.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_size.tcl
 
 build/$(TOP)/5_4_size_slow.spef: build/$(TOP)/5_4_size.odb FORCE
@@ -114,7 +117,7 @@ build/$(TOP)/5_4_size_slow.spef: build/$(TOP)/5_4_size.odb FORCE
 build/$(TOP)/5_5_hold.odb: build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.spef FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_5_hold.log \
 	    build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.spef build/$(TOP)/5_4_size_fast.spef \
-	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_hold.tcl flow/scripts/reports.tcl \
+	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_hold.tcl $(TOP_ROUTE) flow/scripts/reports.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_hold.tcl
 
 build/$(TOP)/6_final.odb: build/$(TOP)/5_5_hold.odb FORCE

@@ -73,7 +73,16 @@ proc read_libs {corners} {
         }
         read_liberty {*}$option $platform_dir/lib/[dict get $corner_cells $corner].lib
         foreach macro [dict get $spec macros] {
-            read_liberty {*}$option [macro_view $macro lib $corner]
+            set view [macro_view $macro lib $corner]
+            # A budget view has a copy for minimum delays, whose outputs
+            # change as early as the minimum budget lets them.
+            set min_view [file rootname $view]_min.lib
+            if {[string match *_budget.lib $view]} {
+                read_liberty {*}$option -max $view
+                read_liberty {*}$option -min $min_view
+            } else {
+                read_liberty {*}$option $view
+            }
         }
     }
 }

@@ -31,8 +31,7 @@ if {![design_is_routed]} {
 }
 
 # The blockages over the partitions only steered the router.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
+source flow/tororo_corr/obstructions.tcl
+clear_obstructions
 report_design_area
 save_checkpoint 5_2_route

@@ -18,10 +18,16 @@ set eco_setup_margin    0.05
 set eco_hold_margin     0.05
 set eco_thread_count    8
 
-# Flat timing read the insertion through both levels 0.043 to 0.047 ns
-# later than the partition's slow view (run T4). The candidates have the
-# common stages' pins, A and X.
-set clock_flat_offset   0.045
+# clock_flat_offset is how much later flat timing reads the insertion
+# through both levels than the partition's slow view. With views written
+# on an ideal clk edge it was +0.043 to +0.047 ns (run T4). The views are
+# now written with the taps' 0.18 ns transition at clk (flow/scripts/
+# abstract.tcl), and run T13 read the partition registers' latency at
+# 1.676 to 2.305 ns flat against 1.720 to 2.349 ns by the view: the flat
+# range lies 0.044 ns earlier. T13 still aimed 0.045 ns low and came out
+# 0.043 ns under the window. The candidates have the common stages' pins,
+# A and X.
+set clock_flat_offset   -0.044
 set clock_centre_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -138,6 +144,13 @@ insertion_report $out_dir/5_3_eco_clock.rpt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# scan_en is held at 0 by case analysis in func, so its buffer tree is a
+# constant net there and repair_design passes over it; in shift it is
+# timed and checked. In run T13 a fanout buffer of that tree came to drive
+# 331 fF in shift at sign-off, repaired in no stage. Both modes are
+# repaired, shift first.
+read_timing shift
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
 read_timing func
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -195,25 +208,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved placed anew"
 
-set tech      [[ord::get_db] getTech]
-set top_level [[$tech findLayer Metal5] getRoutingLevel]
-set strip     [ord::microns_to_dbu $pin_strip]
-foreach {name placement} $partitions {
-    set box [[$block findInst $name] getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    if {[lindex $placement 2] eq "north"} {
-        incr y0 $strip
-    } else {
-        incr y1 -$strip
-    }
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 &&
-            [$layer getRoutingLevel] <= $top_level} {
-            odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
-        }
-    }
-}
+source flow/tororo_corr/obstructions.tcl
+route_obstructions
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -239,6 +235,9 @@ foreach mode {shift func} {
     report_slack_summary $report_channel $mode
 }
 set cells_routed [llength [$block getInsts]]
+read_routed shift
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
+read_routed func
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -278,9 +277,7 @@ set_thread_count $thread_count
 if {![design_is_routed -verbose]} {
     error "eco: nets are left unrouted"
 }
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
+clear_obstructions
 
 puts $report_channel ""
 puts $report_channel "Cells added on the extracted database: [expr {$cells_after - $cells_before}]"

@@ -85,12 +85,18 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/tororo_corr/obstructions.tcl
+route_obstructions
 global_route -start_incremental
 
 # The repair times the nets it makes from placement, and an sg13g2_buf_1
 # that it added for fanout came to drive 0.29 pF once routed (setup
 # -0.155 ns at sign-off, run T10). Its buffers are sg13g2_buf_2 and up.
 set_dont_use sg13g2_buf_1
+# Both modes, since scan_en's tree is a constant net in func
+# (flow/tororo_corr/eco.tcl).
+read_timing shift
+repair_design -cap_margin $eco_cap_margin
 read_timing func
 repair_design -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -169,6 +175,7 @@ for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
 }
 check_antennas -report_file $out_dir/5_5_hold_antennas.rpt
 set_thread_count $thread_count
+clear_obstructions
 
 if {![design_is_routed -verbose]} {
     error "hold: nets are left unrouted"

@@ -52,6 +52,8 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/tororo_corr/obstructions.tcl
+route_obstructions
 global_route -start_incremental
 read_timing func
 repair_timing -setup -setup_margin $eco_size_margin -sequence "sizeup" -repair_tns 100
@@ -109,6 +111,7 @@ set_thread_count $eco_thread_count
 detailed_route -output_drc $out_dir/5_4_size_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 check_antennas -report_file $out_dir/5_4_size_antennas.rpt
 set_thread_count $thread_count
+clear_obstructions
 
 if {![design_is_routed -verbose]} {
     error "size: nets are left unrouted"

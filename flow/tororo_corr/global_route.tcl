@@ -19,31 +19,9 @@ check_placement
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Top signals stay in the band and the channels. The partition's abstract
-# holds only its real shapes, so each partition is blocked from Metal2 to
-# Metal5, all but a strip along the edge that faces the band, where its
-# pins lie. TopMetal1 is left open, because the top's supply vias land on
-# the partition's TopMetal1 pins there.
-set block     [ord::get_db_block]
-set tech      [[ord::get_db] getTech]
-set top_level [[$tech findLayer Metal5] getRoutingLevel]
-set strip     [ord::microns_to_dbu $pin_strip]
-foreach {name placement} $partitions {
-    set box [[$block findInst $name] getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    if {[lindex $placement 2] eq "north"} {
-        incr y0 $strip
-    } else {
-        incr y1 -$strip
-    }
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 &&
-            [$layer getRoutingLevel] <= $top_level} {
-            odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
-        }
-    }
-}
+# flow/tororo_corr/obstructions.tcl: partitions and die margins.
+source flow/tororo_corr/obstructions.tcl
+route_obstructions
 
 # ----------------------------------------------------------------------------
 # Global route
