@@ -23,9 +23,9 @@ stand in the README, each with the run that made it.
 
 .. table:: Targets
 
-   ==================================  =========================================
+   ==================================  ===============================================
    Item                                Target
-   ==================================  =========================================
+   ==================================  ===============================================
    Core clock ``core_clk``             8.33 ns (120 MHz), slow corner
    Sign-off corners                    slow 1.08 V 125 C, fast 1.32 V -40 C
    On-chip variation                   5% early and late, cells and nets
@@ -40,8 +40,8 @@ stand in the README, each with the run that made it.
    Static IR drop                      1.5% in the partition, 1.5% at the top
    Scan chains                         500 flops at most
    Partition cells                     about 17,000 (ceiling 34,000)
-   Top-level own cells                 about 13,000 (ceiling 26,000)
-   ==================================  =========================================
+   Top-level own cells                 about 7,000 (13,000 at first; ceiling 26,000)
+   ==================================  ===============================================
 
 2. Structure
 ============

@@ -27,12 +27,38 @@ read_mode func
 # The clock pin gets none: the tree builder's latency balancing stops on a
 # diode at the clock root (signal 11 in LatencyBalancer::buildGraph). The
 # top drives that pin from a tap buffer beside it.
+#
+# Each diode goes on the free site nearest its pin, in the rows along the
+# pin's edge, and is fixed there (FIRM) before legalisation, so that the
+# other cells make room. Left PLACED, the legaliser and the later repairs
+# moved them a median 81 um from their pins in run P14, where the router
+# joined 108 of 153 above the pin's own layer.
 if {[info exists pin_diode]} {
     set clock_ports [lmap clock [dict get $spec clocks] {dict get $clock port}]
     set block  [ord::get_db_block]
     set diode  [[ord::get_db] findMaster $pin_diode]
-    set core   [$block getCoreArea]
+    set width  [$diode getWidth]
+    set taken  {}
     set guarded 0
+    # Sites under fixed cells (the floorplan's taps and end caps) are taken.
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set ibox [$inst getBBox]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] >= [$ibox yMax] || [$box yMax] <= [$ibox yMin] ||
+                [$box xMin] >= [$ibox xMax] || [$box xMax] <= [$ibox xMin]} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            for {set index [expr {([$ibox xMin] - [$box xMin]) / $site}]} \
+                {$index * $site + [$box xMin] < [$ibox xMax]} {incr index} {
+                dict set taken [$row getName],$index 1
+            }
+        }
+    }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
@@ -40,14 +66,61 @@ if {[info exists pin_diode]} {
             continue
         }
         set pin [$bterm getBBox]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        # Candidate sites: in every row, the site under the pin or the
+        # row's nearest end, then its neighbours; the nearest free span of
+        # the diode's width wins.
+        set best {}
+        foreach row [$block getRows] {
+            set box  [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set span [expr {($width + $site - 1) / $site}]
+            set first [expr {([$box xMax] - [$box xMin]) / $site - $span}]
+            if {$first < 0} {
+                continue
+            }
+            set centre [expr {min(max(($px - [$box xMin] - $width / 2) / $site, 0), $first)}]
+            set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            if {[llength $best] && $dy >= [lindex $best 0]} {
+                continue
+            }
+            for {set step 0} {$step <= 40} {incr step} {
+                foreach index [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+                    if {$index < 0 || $index > $first} {
+                        continue
+                    }
+                    set free 1
+                    for {set k 0} {$k < $span} {incr k} {
+                        if {[dict exists $taken [$row getName],[expr {$index + $k}]]} {
+                            set free 0
+                        }
+                    }
+                    if {!$free} {
+                        continue
+                    }
+                    set x [expr {[$box xMin] + $index * $site}]
+                    set cost [expr {abs($x + $width / 2 - $px) + $dy}]
+                    if {![llength $best] || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $index $span $x [$box yMin]]
+                    }
+                }
+            }
+        }
+        if {![llength $best]} {
+            error "pin diodes: no free site near [$bterm getName]"
+        }
+        lassign $best cost row index span x y
+        for {set k 0} {$k < $span} {incr k} {
+            dict set taken [$row getName],[expr {$index + $k}] 1
+        }
         set inst [odb::dbInst_create $block $diode pin_diode_[incr guarded]]
+        $inst setOrient [$row getOrient]
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         [$inst findITerm A] connect $net
     }
-    puts "pin diodes: $guarded inputs guarded"
+    puts "pin diodes: $guarded inputs guarded, fixed on the sites nearest their pins"
 }
 
 # ----------------------------------------------------------------------------
