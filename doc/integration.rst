@@ -181,10 +181,15 @@ In functional mode ``scan_en`` must be held at 0, and it is not timed. In
 shift mode it is timed from its pin, so that every scan multiplexer and
 clock gate sees it change within half a shift cycle.
 
-Runs T12 and T13 were closed against these budgets. The top's flow reads
+Runs T12 to T14 were closed against these budgets. The top's flow reads
 copies of the partition's views whose input hold constraints are raised to
-the partition's minimum budget, so that the top meets the partition's
-budget at every partition pin (*Tororo-CORR partition port budget*).
+the partition's minimum budget. From run T14 on it also reads, for minimum
+delays only, a copy in which every output changes at the partition
+registers' mean clock latency plus the hold uncertainty, so that the top
+holds its captures for the outputs' minimum budget as well (a view alone
+gives each output its latest clock-to-output delay, about 1.2 ns later at
+the slow corner). The top thereby meets the partition's budget at every
+partition pin (*Tororo-CORR partition port budget*).
 
 The delivered SDC files stand alone. The flow's constraints find the mean
 arrival at run time through a procedure of the sign-off installation, and
