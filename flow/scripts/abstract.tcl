@@ -117,13 +117,17 @@ puts [format "mean register latency %s: %.3f ns over %d flops" $corner $mean_lat
 # u_part0 dmp_data pins at the slow corner, where the view had let the
 # top's hold repair see about 1.2 ns more). A second copy, read by the
 # top's flow for minimum delays only, sets every output's clock-to-output
-# delay to the mean register latency above plus the SDC's hold
-# uncertainty, as the flat check counts it, divided by the SDC's early
-# cell derate, which the top's timer applies to the arc. The flat check
-# takes the mean of early and late arrivals, while the top's hold check
-# launches at the early arrival of the partition's clk pin, so the copy
-# is pessimistic by the early derate on that arrival (about 0.13 ns at
-# the slow corner). Its hold constraints are the budget copy's.
+# delay to what the flat check counts: the mean register latency above
+# plus the SDC's hold uncertainty. The flat check takes the mean of early
+# and late arrivals, while the top's hold check launches at the early
+# arrival of the partition's clk pin and derates the arc early too, so the
+# delay also carries the early derate's share of the clk pin's arrival
+# and is divided by the derate. The clk pin's arrival is the middle of the
+# specification's insertion window through both levels less the slow
+# latency, scaled to this corner by the latencies (2.66 ns slow, 1.20 ns
+# fast for run P15); without that share the copy read about 0.13 ns
+# pessimistic at the slow corner. Its hold constraints are the budget
+# copy's.
 proc sdc_value {pattern what} {
     global design
     set found {}
@@ -144,7 +148,19 @@ proc sdc_value {pattern what} {
 }
 set hold_uncertainty [sdc_value {^\s*set_clock_uncertainty\s+-hold\s+([-\d.eE+]+)\s} "hold uncertainty"]
 set early_derate [sdc_value {^\s*set_timing_derate\s+-early\s+-cell_delay\s+([-\d.eE+]+)\s*$} "early cell derate"]
-set earliest [expr {($mean_latency + $hold_uncertainty) / $early_derate}]
+set insertion_window {4.4 5.1}
+if {$corner eq "slow"} {
+    set slow_latency $mean_latency
+} else {
+    set channel [open $out_dir/${design}_slow_latency.txt]
+    if {![regexp {mean_register_latency\s+([-\d.eE+]+)} [read $channel] -> slow_latency]} {
+        error "minimum budget view: no slow latency in $out_dir/${design}_slow_latency.txt"
+    }
+    close $channel
+}
+set window_middle [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2.0}]
+set pin_arrival [expr {($window_middle - $slow_latency) * $mean_latency / $slow_latency}]
+set earliest [expr {($mean_latency + $hold_uncertainty + (1.0 - $early_derate) * $pin_arrival) / $early_derate}]
 set direction ""
 set kind      ""
 set table     ""
@@ -182,8 +198,8 @@ set result [lmap line $result {string map [list "library (${design}_${corner}_bu
 set channel [open $out_dir/${design}_${corner}_budget_min.lib w]
 puts -nonewline $channel [join $result \n]
 close $channel
-puts [format "minimum budget view %s: clock-to-output of %d outputs at most %.3f ns" \
-    $corner $arcs $earliest]
+puts [format "minimum budget view %s: clock-to-output of %d outputs at most %.3f ns (clk pin at %.3f ns)" \
+    $corner $arcs $earliest $pin_arrival]
 
 # Only the slow session writes the LEF.
 if {$corner ne "slow"} {

@@ -15,6 +15,26 @@ set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# The partitions' outputs change as early as their minimum budget lets
+# them (the budget views' minimum-delay copies, flow/scripts/abstract.tcl).
+# On placement estimates and with this stage's 0.10 ns margin, repairing
+# their nets here raised the hold buffers from 1,158 to 1,953 (commit
+# 90a6665), and the band's global route then ran its overflow iterations
+# for over 35 minutes where run T13's had none. Once routed, most of these
+# paths gain the delay from their wires, so their nets are left to the
+# repairs on the extracted database, with 0.05 ns of margin and less.
+set part_outputs {}
+foreach {name placement} $partitions {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            lappend part_outputs $net
+        }
+    }
+}
+set_dont_touch $part_outputs
+puts "cts_repair: [llength $part_outputs] partition output nets left to the routed repairs"
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -25,6 +45,7 @@ repair_timing -hold -hold_margin $hold_margin
 read_mode shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $part_outputs
 
 # ----------------------------------------------------------------------------
 # Legal placement
