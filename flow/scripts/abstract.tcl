@@ -159,7 +159,11 @@ if {$corner eq "slow"} {
     close $channel
 }
 set window_middle [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2.0}]
-set pin_arrival [expr {($window_middle - $slow_latency) * $mean_latency / $slow_latency}]
+# A placed database is timed with an ideal clock: no latency, no pin share.
+set pin_arrival 0.0
+if {$slow_latency > 0.0} {
+    set pin_arrival [expr {($window_middle - $slow_latency) * $mean_latency / $slow_latency}]
+}
 set earliest [expr {($mean_latency + $hold_uncertainty + (1.0 - $early_derate) * $pin_arrival) / $early_derate}]
 set direction ""
 set kind      ""
