@@ -45,6 +45,8 @@ figure.
                        Metal5
    P14   corr_part     Clock wire on Metal3 at the       sign-off      +0.040    0         +0.056     0         0      1,062,014    corr_part_clock_balance
                        tree stage, late branches
+   P15   corr_part     Pin diodes fixed on the sites     sign-off      +0.034    0         +0.026     0         0      1,062,304    corr_part_pin_diodes
+                       nearest their pins
    T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
    T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
    T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
@@ -76,8 +78,10 @@ figure.
                        constraints                       (part)
    T12   tororo_corr   Rebuilt on P14, budget views,     sign-off      +0.197    0         +0.040     0         0      -            top_route
                        sg13g2_buf_2 port buffers
-   T13   tororo_corr   Views with clk transition, top    final         +0.236    0         +0.041     0         -      -            top_route
+   T13   tororo_corr   Views with clk transition, top    sign-off      +0.236    0         +0.041     0         0      -            top_route
                        balanced to partition mean
+   T14a  tororo_corr   Die margins blocked, output       global route  -         -         -          yes       -      -            top_route
+                       budget copy at every stage        (stopped)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
