@@ -257,8 +257,11 @@ by its sign-off and are not included. The chip's antenna check must read
 these values against the chip's wire to each pin. No input but ``clk``
 has a diode behind its pin, so a long chip route to an input needs the
 chip's own diode or a jumper. Inside the block, every partition input pin
-has a diode beside it, and the top's own routes to the partition pins are
-guarded by diodes beside the pins. The values of run T12 are given in the
+has a diode fixed within 12 um of it (run P15); 110 of the 153 are joined
+to their pin through the pin's own layer or below, and 43 through one or
+two layers above it (``make check-pin-diodes``, which fails on them). The
+top's own routes to the partition pins are guarded by diodes beside the
+pins, joined wherever the router joins them. The values of run T12 are given in the
 table below; the ports and their buffers are the same in run T13, whose
 abstract was not read for this table.
 
@@ -327,5 +330,7 @@ its figure:
 - Run T13 has had no whole sign-off run of its own; run T12, with the
   same floorplan, pins and port buffers, passed every check but the
   partition's level.
-- The layer on which each partition pin's diode is joined was not checked,
-  and the top's guard diodes were not moved to the lowest layer.
+- 43 of the partition's 153 input pin diodes are joined through a layer
+  above the pin's own (run P15), so a top route on that pin's layer is not
+  protected by the diode while its layer is etched. The top's guard diodes
+  were not moved to the lowest layer.
