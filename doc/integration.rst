@@ -7,9 +7,9 @@ assembled layout with its four ``corr_part`` instances, an abstract, timing
 models at three corners, the gate-level netlist, extracted parasitics and
 the constraints of both modes. These notes give what the chip must provide
 and what it may rely on. Every figure names the run that made it: run
-T13 for the top level and run P14 for the partition, as recorded in the
+T14 for the top level and run P15 for the partition, as recorded in the
 project's table of runs, unless a section names another. The outline and
-pins of runs T12 and T13 are the same. The block is not signed off
+pins of runs T12 to T14 are the same. The block is not signed off
 (section 10).
 
 1. Outline and orientation
@@ -20,9 +20,9 @@ be placed in orientation R0, so that the stream pins face the channelizer
 to the west, the output pins face the readout block to the east and the
 clock pin sits on the south edge. No other orientation keeps those edges.
 
-The outline of runs T12 and T13 is given in the table below.
+The outline of runs T12 to T14 is given in the table below.
 
-.. table:: Outline of ``tororo_corr`` (runs T12 and T13)
+.. table:: Outline of ``tororo_corr`` (runs T12 to T14)
 
    ==================================  ====================================
    Item                                Value
@@ -30,7 +30,7 @@ The outline of runs T12 and T13 is given in the table below.
    Die                                 3,828.48 x 2,415.42 um (1.59:1)
    Band of the top's own cells         y 1,111.32 to 1,307.88 um
    Vertical channel                    x 1,895.04 to 1,933.44 um (38.40 um)
-   Partition outline                   1,874.88 x 1,084.86 um (run P14)
+   Partition outline                   1,874.88 x 1,084.86 um (run P15)
    ``u_part0``                         R0, north-west
    ``u_part1``                         MY, north-east
    ``u_part2``                         MX, south-west
@@ -51,10 +51,10 @@ and east edges, and the clock pin is on Metal4. The signal pins of the
 west and east edges all lie within the height of the band, between
 y 1,113.42 and 1,305.78 um.
 
-The pins are grouped by edge as follows (run T12). Positions are the pin
+The pins are grouped by edge as follows (runs T12 to T14). Positions are the pin
 centres, measured along the edge from the die's lower left corner.
 
-.. table:: Pin groups of ``tororo_corr`` (run T12)
+.. table:: Pin groups of ``tororo_corr`` (runs T12 to T14)
 
    ===============================  =====  ===============  ===========================
    Ports                            Side   Layers           Position (um)
@@ -72,7 +72,7 @@ centres, measured along the edge from the die's lower left corner.
    ===============================  =====  ===============  ===========================
 
 The full pin assignment is listed below. It is generated from the final
-database of the top (run T12) by ``make pin-tables``, so it matches the
+database of the top (run T14) by ``make pin-tables``, so it matches the
 delivered abstract.
 
 .. include:: integration_pins.rst
@@ -98,22 +98,23 @@ insertion delay of 5.1 ns. The port budgets of section 5 assume that the
 neighbours' trees are no more than 0.7 ns later than this block's mean
 arrival.
 
-The measured insertion delays of run T13 (with the partition of run P14)
+The measured insertion delays of run T14 (with the partition of run P15)
 are given in the table below, from the project's clock check on the flat
 netlists with extracted parasitics.
 
-.. table:: Clock insertion from ``clk``, slow corner (run T13)
+.. table:: Clock insertion from ``clk``, slow corner (run T14)
 
    ==============================  ===============  ==============
-   Figure                          Limit            Run T13
+   Figure                          Limit            Run T14
    ==============================  ===============  ==============
-   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.357 to 5.005
-   Insertion, top registers        4.4 to 5.1 ns    4.653 to 4.971
-   Insertion, partition sinks      4.4 to 5.1 ns    4.357 to 5.005
-   Skew over all sinks             0.7 ns           0.648
+   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.436 to 5.092
+   Insertion, top registers        4.4 to 5.1 ns    4.696 to 4.947
+   Insertion, partition sinks      4.4 to 5.1 ns    4.436 to 5.092
+   Skew over all sinks             0.7 ns           0.655
    ==============================  ===============  ==============
 
-The earliest sinks lie 43 ps under the window (section 10). The mean
+The range sits 36 ps inside the window at its early end and 8 ps at its
+late end. The mean
 arrival at the top's own registers at each corner is stated in the header
 of each delivered SDC file.
 
@@ -138,12 +139,12 @@ The measured drops are given in the table below.
    ============  ==========  ======================  =====
    Level         Share       Measured                Run
    ============  ==========  ======================  =====
-   Top level     1.5%        0.70% and 0.66%         T12
+   Top level     1.5%        0.73% and 0.71%         T14
    Partition     1.5%        0.07%                   P13
    ============  ==========  ======================  =====
 
-In the workload run of the testbench the block draws 115.5 mW (run T12).
-The partition's own sign-off reads 23.5 mW for one partition (run P14).
+In the workload run of the testbench the block draws 116.1 mW (run T14).
+The partition's own sign-off reads 23.6 mW for one partition (run P15).
 
 5. Port timing
 ==============
@@ -262,8 +263,8 @@ to their pin through the pin's own layer or below, and 43 through one or
 two layers above it (``make check-pin-diodes``, which fails on them). The
 top's own routes to the partition pins are guarded by diodes beside the
 pins, joined wherever the router joins them. The values of run T12 are given in the
-table below; the ports and their buffers are the same in run T13, whose
-abstract was not read for this table.
+table below; the ports and their buffers are the same in runs T13 and
+T14, whose abstracts were not read for this table.
 
 .. table:: Antenna values at the pins (run T12, um2)
 
@@ -317,19 +318,14 @@ The block is not signed off. The following items stand open, each with
 its figure:
 
 - The partition's mutant draw catches 25 of 30 mutants against a bar of
-  85% (run P14). No legal input tells the survivors from the design at the
+  85% (run P15). No legal input tells the survivors from the design at the
   ports. Because the partition is open, the top's sign-off is open on it
-  too (run T12), though every other check of the top passes there.
-- The clock insertion through both levels is 4.357 to 5.005 ns against
-  4.4 to 5.1 ns (run T13); the skew of 0.648 ns meets its limit. The
-  partition's views overstate its in-place latency by 0.044 ns, and the top
-  centred that range.
-- Flat timing across both levels has no negative slack (run T13 with
-  P14), but two minimum budgets of ``u_part0`` ``dmp_data`` outputs miss
-  by 19 and 23 ps at the slow corner.
-- Run T13 has had no whole sign-off run of its own; run T12, with the
-  same floorplan, pins and port buffers, passed every check but the
-  partition's level.
+  too (run T14), though every other check of the top passes there.
+- The clock insertion through both levels meets its window by 8 ps at the
+  late end (run T14). The top centres it with an offset between the
+  partition's views and flat timing measured on run T13; a change to the
+  partition's tree or to the views' clock transition needs it measured
+  again.
 - 43 of the partition's 153 input pin diodes are joined through a layer
   above the pin's own (run P15), so a top route on that pin's layer is not
   protected by the diode while its layer is etched. The top's guard diodes

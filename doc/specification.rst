@@ -308,7 +308,7 @@ straps, on the chip's strap pitch.
 7.3 Built floorplan
 -------------------
 
-The built die of runs T12 and T13 is 3,828.48 x 2,415.42 um (1.59:1), with
+The built die of runs T12 to T14 is 3,828.48 x 2,415.42 um (1.59:1), with
 the partition outline of 1,874.88 x 1,084.86 um from section 7.1. The
 instances stand as the table below gives, in die coordinates (um).
 
@@ -338,7 +338,7 @@ notes*, section 4).
 .. figure:: ../runs/pictures/top_route.png
    :width: 60%
 
-   The routed top level of run T12 with its four partitions.
+   The routed top level of run T14 with its four partitions.
 
 8. Clock, reset and scan
 ========================

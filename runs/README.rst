@@ -82,6 +82,8 @@ figure.
                        balanced to partition mean
    T14a  tororo_corr   Die margins blocked, output       global route  -         -         -          yes       -      -            top_route
                        budget copy at every stage        (stopped)
+   T14   tororo_corr   Margins blocked, shift repair,    sign-off      +0.154    0         +0.038     0         0      -            top_route
+                       window offset, output budgets
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -103,6 +105,14 @@ Run P14 rebuilt the partition from its floorplan stage with the tree
 changes of commit 5be6a51, and run T12 the top on it from synthesis; both
 had whole sign-off runs (``signoff run --record`` for P14, ``make
 signoff-top`` for T12).
+
+Runs P15 and T14 are the ``make signoff`` of the Release 1.0: P15 rebuilt
+the partition from synthesis on an empty build folder at commit 90a6665,
+T14a was the top of that invocation, stopped in its global route, and T14
+rebuilt the top from its floorplan stage on the same folder at commit
+10459f7. Both had whole sign-off runs within ``make signoff``. Run T13
+(commits 2541928 and a44bb66, on P14) had the whole sign-off of the
+earlier ``make signoff``.
 
 Runs P1 to P4 and T1 to T2 were made on the first partition outline
 (1,667.04 x 1,183.14 um), which gave a die of 1.32:1; P6 to P10 on the

@@ -82,6 +82,20 @@ with the macros again 0.126 to 0.168 ns ahead. The partition's own tree spans
 0.589 ns of the 0.7 ns limit, and the top's registers sit inside the
 partitions' range.
 
+On the final databases of the Release 1.0 ``make signoff`` (top run T14,
+partition run P15) it passes:
+
+.. code-block:: text
+
+   clock_tree: 16118 sinks, insertion min 4.436 max 5.092 mean 4.833 ns, skew 0.655 ns
+   clock_tree:   top        3194 sinks, 4.696 to 4.947 ns
+   clock_tree:   u_part2    3231 sinks, 4.463 to 5.092 ns
+   clock_tree: PASS 6_final slow
+
+Runs T12 and T13 failed it by 8 and 43 ps at the early end, and their
+causes and the fixes are in the top's record (*Top level: placement, clock
+tree and routing*, sections 13 to 16).
+
 .. table:: Clock tree at 6_final, slow corner
 
    ==============================  ===============  ==============
@@ -92,6 +106,8 @@ partitions' range.
    Skew over all sinks             0.7 ns           0.622
    Insertion, all sinks (T10b)     4.4 to 5.1 ns    4.450 to 5.060
    Skew over all sinks (T10b)      0.7 ns           0.610
+   Insertion, all sinks (T14)      4.4 to 5.1 ns    4.436 to 5.092
+   Skew over all sinks (T14)       0.7 ns           0.655
    ==============================  ===============  ==============
 
 2. Seen to fail

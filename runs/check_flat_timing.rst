@@ -47,6 +47,8 @@ reference is the clock edge.
    6_final   T6     fast    +1.924     0.00        -0.092    -0.33       79 of 2,848
    6_final   T10b   slow    -0.011     -0.015      +0.151    0.00        12 of 2,848
    6_final   T10b   fast    +1.895     0.00        -0.012    -0.025      124 of 2,848
+   6_final   T14    slow    +0.050     0.00        +0.198    0.00        0 of 2,848
+   6_final   T14    fast    +1.994     0.00        +0.016    0.00        0 of 2,848
    ========  =====  ======  =========  ==========  ========  ==========  ===============
 
 The first two 6_final rows are extracted (partition run P12, top run T6). Their
@@ -67,6 +69,25 @@ and 9 ``scan_in`` pins of ``u_part1`` among them), since the hold stage
 closes hold against the views, which are not bounded by the budget. The
 check prints no worst path, so the endpoints of the two WNS figures were
 not read. It still fails, and stays listed as pending.
+
+The T14 rows are functional mode on the final databases of the Release
+1.0 ``make signoff`` (top run T14, partition run P15), where the top closes
+against the partitions' budget views and, on its routed database, against
+the outputs' minimum budgets (*Top level: placement, clock tree and
+routing*, sections 13 to 16 for runs T12 to T14). Every port check meets
+its budget, maximum and minimum, in both modes at both corners; in shift
+mode the worst setup is +14.349 ns and hold +0.015 ns, with 0 of 2,856
+port checks over. The worst paths printed:
+
+.. code-block:: text
+
+   flat_timing: setup  func  slow   worst    0.050 ns  from u_part0/u_rotate.g_multiply[0].s[1]$_DFF_P_/Q  to u_part0/u_rotate.rotated[15]$_DFF_P_/D
+   flat_timing: hold   func  fast   worst    0.016 ns  from out_data[63]$_DFFE_PP_/Q  to out_data[63]
+   flat_timing: budget func  slow   2848 port checks, 0 worse than budget, 0 untimed
+   flat_timing: budget func  fast   2848 port checks, 0 worse than budget, 0 untimed
+
+The worst group margins of each instance are tabled in the partition
+budget document (*Tororo-CORR partition port budget*). The check passes.
 
 At 3_place the worst setup path is the partition's accumulate loop
 (``u_accum.take_acc`` to ``u_accum.acc_word[96]``), and the worst hold path

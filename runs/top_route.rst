@@ -616,3 +616,131 @@ The flow's own antenna check reads the same net from the ECO stage on.
 Each of the hold stage's three repair rounds inserted one diode on it and
 routed again, and the net still broke the rule after each; why the diodes
 do not relieve it (their place or the layer that joins them) was not read.
+
+15. The misses of run T13's sign-off, read
+==========================================
+
+The ``make signoff`` of run T13 failed the top's antenna, electrical and
+record checks, and the project's clock and flat checks (README, Release
+1.0 of commit a44bb66). Each was read on run T13's databases in diagnostic
+sessions (OpenROAD's database and timer, not flow stages):
+
+- **Slew of 5.65 ns on two nets.** The four pins over the slew limit are
+  the ends of two nets, ``dmp_data[686]`` and ``dmp_data[602]``, from
+  ``u_part3`` to ``u_merge.capture`` flops, each with its guard diode. Each
+  was routed 5.5 mm where its pins are 0.65 mm apart (0.82 pF): down the
+  channel on Metal4 to the die's south margin, along it on Metal3 and up
+  the east margin on Metal2, back into the band. No other net of the
+  15,489 had more than 0.42 mm of wire over its pins' half perimeter, and
+  none used the margins in run T12. The detour first appears in the ECO
+  stage's database (``5_3_eco``), whose incremental route set the two
+  nets' guides through the full band. The die margins carry no top cell
+  or pin, but were open to the routers.
+- **331 fF on ``fanout6239``.** The buffer is one of the fanout buffers of
+  ``scan_en``. Functional mode holds ``scan_en`` at 0 by case analysis, so
+  its tree is a constant net there, and every repair after placement runs
+  in functional mode only; shift mode, which times the tree, was never
+  repaired electrically.
+- **Clock window 43 ps low.** The ECO stage centres the insertion range
+  that the partition's views give on the window's middle less
+  ``clock_flat_offset``, the amount by which flat timing reads later than
+  the views. That offset was measured as +0.045 ns on views written with
+  an ideal clock edge (run T4). The views of run T13 were written with
+  0.18 ns of transition at ``clk`` and read 0.044 ns later than flat
+  timing, so the offset's sign had turned and the stage aimed 0.089 ns too
+  low.
+- **Two output budgets at the slow corner.** The views give each output
+  its latest clock-to-output delay, which the top's hold repair reads as
+  the earliest: for ``u_part0`` ``dmp_data[7]`` 3.29 ns from the clk pin,
+  where the specification's minimum budget lets it change at the mean
+  register latency (2.11 ns). With the budget in place of the view the
+  top's hold check reads -0.012 ns on that path at the slow corner; the
+  flat check reads -0.023 ns.
+- **Antenna, net ``_4046_``.** A ``sg13g2_mux2_1`` drives the D pin of
+  ``u_merge.serial_word[141]`` 550 um away; the flop's last piece of wire
+  is 259 um of Metal3 (partial ratio 230, limit 200). The hold stage's
+  three repair rounds placed seven diodes 20 to 30 um from the flop, and
+  the router joined each through Metal4, so none is joined while Metal3
+  is etched. Routing the net again on its guides with the diodes in place
+  (the hold stage's database, 266 s of detailed routing) gave the same
+  route and ratio 232.39.
+- **Wire length record.** Run T13's 1.7135e6 um against run T12's recorded
+  1.6778e6 um; the two detoured nets account for 9.7 mm of the 35.7 mm.
+
+16. Margins blocked, shift repaired, window offset and output budgets (run T14)
+================================================================================
+
+Run T14 is the top of ``make signoff`` at commit 10459f7, on partition
+P15 (*Partition: pin diodes fixed beside their pins*). The changes, one
+for each cause of section 15:
+
+- ``flow/tororo_corr/obstructions.tcl``: one set of router obstructions
+  for every stage that routes, over the partitions as before and now over
+  the die margins beside them on Metal2 to TopMetal1; the channels stay
+  open for the clock and the channels' cells. The resizing and hold stages
+  route under them too.
+- The ECO and hold stages repair electrically in shift mode as well as in
+  functional mode.
+- ``clock_flat_offset`` is -0.044 ns, run T13's measured offset.
+- The partition's view sessions write a third copy of each view, read by
+  the top's flow for minimum delays only, in which every output changes
+  at the mean register latency plus the hold uncertainty, corrected for
+  the early derate that the top's hold check puts on the clk pin's arrival
+  and on the arc (2.389 ns slow, 1.103 ns fast for P15, against 3.29 ns
+  and more in the view). A first version without the pin's share was
+  read by every stage: the tree stage's hold repair, on placement
+  estimates with its 0.10 ns margin, then inserted 1,970 hold buffers
+  where it inserts 1,158 without the copy, and the band's global route ran
+  its overflow iterations for over 35 minutes (run T14a, stopped; the
+  corrected copy gave 1,953). The tree stage now leaves the 816 partition
+  output nets out of its hold repair (1,162 buffers, global route in 112
+  s), and the ECO and hold stages on the extracted database repair them.
+
+The top was built from its floorplan stage in the same build folder as
+run P15, after ``make signoff`` at commit 90a6665 had been stopped in run
+T14a's global route; the partition's stages kept their input digests, its
+views were written again. The stages read:
+
+.. code-block:: text
+
+   4_cts       1,162 hold buffers (1,037 in run T13 on P14)
+   5_1_grt     96 s, no overflow
+   5_2_route   1,654 s, no violations, 0 antenna violations
+   5_3_eco     eco: insertion centred at 4.795 ns against 4.794 by the views
+               eco: 172 cells added, 242 placed anew; 52 added at global route
+   5_5_hold    27 cells added, 49 nets routed again, 0 antenna violations
+   6_final     setup +0.154 ns (slow, functional), hold +0.037 ns (fast)
+
+No net of the final database has a wire in the die margins, and none has
+more than 0.36 mm of wire over its pins' half perimeter (run T13: two
+nets of 4.86 mm). The ``make signoff`` printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants
+   FAIL  antenna      1 of 2 items passed, 14 s
+           fail pending/nets: nothing fails under the pending row tororo_corr:antenna:nets: remove the row
+   PASS  electrical   19 of 19 items passed, 84 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tororo_corr (not signed off): 28 passed; failed: antenna; open: levels
+   pin_diodes: FAIL 43 problems on 153 input pins
+   flat_timing: PASS 6_final func slow
+   flat_timing: PASS 6_final func fast
+   flat_timing: PASS 6_final shift slow
+   flat_timing: PASS 6_final shift fast
+   clock_tree: 16118 sinks, insertion min 4.436 max 5.092 mean 4.833 ns, skew 0.655 ns
+   clock_tree: PASS 6_final slow
+
+Every class that section 15 read is closed in this run: the antenna check
+finds no net over the rule (its only failure is the pending row that
+asked for a net that no longer fails; the row was removed), the
+electrical check passes (worst slew 2.058 ns against 2.507, worst
+capacitance 257.4 fF), the wire length is within the record (1.6789e6
+um), flat timing meets every budget in both modes at both corners (2,848
+and 2,856 port checks; setup +0.050 ns, hold +0.015 ns), and the clock
+insertion through both levels is 4.436 to 5.092 ns with 0.655 ns of skew.
+Sign-off's own figures for the top: setup +0.154 ns, hold +0.038 ns, IR
+drop 0.73%, 116.1 mW in the workload run, DRC and LVS passing. The window
+is met by 36 ps at the early end and 8 ps at the late end; the range is
+0.656 ns wide against a window of 0.7 ns, so the centring leaves 22 ps a
+side at best.
