@@ -744,3 +744,10 @@ drop 0.73%, 116.1 mW in the workload run, DRC and LVS passing. The window
 is met by 36 ps at the early end and 8 ps at the late end; the range is
 0.656 ns wide against a window of 0.7 ns, so the centring leaves 22 ps a
 side at best.
+
+With the stale antenna row removed (commit 20fef49), ``make signoff`` was
+run once more on the same build folder, every flow stage up to date, and
+printed ``SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open:
+levels`` and ``SIGNOFF OPEN corr_part (not signed off): 28 passed; open:
+mutants``, with the same figures and the same results of the project's
+checks (the pin-diode check failing, every other passing).
