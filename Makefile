@@ -187,7 +187,7 @@ include flow/$(TOP).mk
 # The partition's sign-off runs while the top is built, since it reads
 # nothing of the top. The command and the project's own checks then all
 # run, and the target fails if any of them did.
-SIGNOFF_CHECKS := signoff-top check-fourstate check-part-final check-pin-diodes \
+SIGNOFF_CHECKS := signoff-top check-fourstate check-part-final check-pin-diodes check-guard-diodes \
                   check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
                   check-clock:CLOCK_STAGE=6_final
 SIGNOFF_PART_LOG := build/signoff/make_signoff_part.log

@@ -10,9 +10,9 @@ CHECK_LOGS     := build/checks/logs
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_STA      := sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-fourstate check-scan check-flat check-clock check-pin-diodes
+.PHONY: checks check-fourstate check-scan check-flat check-clock check-pin-diodes check-guard-diodes
 
-checks: check-fourstate check-scan check-flat check-clock check-pin-diodes
+checks: check-fourstate check-scan check-flat check-clock check-pin-diodes check-guard-diodes
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels at one stage
@@ -64,3 +64,12 @@ check-pin-diodes:
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; $(CHECK_OPENROAD) -python tests/pin_diodes.py $(PIN_DIODE_DB) \
 	    | grep -v '^\[INFO' | tee $(CHECK_LOGS)/pin_diodes.log
+
+# The top's gates that the partitions drive: a diode beside each, joined
+# through the lowest layer that reaches the gate's pin
+# (tests/guard_diodes.py), on the routed database.
+GUARD_DIODE_DB ?= build/tororo_corr/6_final.odb
+check-guard-diodes:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_OPENROAD) -python tests/guard_diodes.py $(GUARD_DIODE_DB) \
+	    | grep -v '^\[INFO' | tee $(CHECK_LOGS)/guard_diodes.log

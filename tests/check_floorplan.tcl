@@ -178,6 +178,9 @@ verdict macro_keepout [expr {$intruders == 0}] \
 # Pins
 # ----------------------------------------------------------------------------
 # The neck runs from one halo east of the phase table to the core's east end.
+# Each pin has a shape on the die's bottom edge there; an input on Metal2
+# may reach further in, over its diode in the first row, but no shape
+# reaches past that row.
 set phase_table ""
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
@@ -206,13 +209,22 @@ if {$phase_table eq ""} {
             set detail "[$bterm getName] has no pin"
             continue
         }
+        set first_row_top [expr {[$core yMin] + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        set on_edge 0
         foreach box $boxes {
             set west [expr {min($west, [$box xMin])}]
             set east [expr {max($east, [$box xMax])}]
-            if {[$box yMin] != [$die yMin] || [$box xMin] < $neck_west || [$box xMax] > $neck_east} {
+            if {[$box yMin] == [$die yMin]} {
+                set on_edge 1
+            }
+            if {[$box xMin] < $neck_west || [$box xMax] > $neck_east || [$box yMax] > $first_row_top} {
                 incr outside
                 set detail "[$bterm getName] at ([um [$box xMin]], [um [$box yMin]])"
             }
+        }
+        if {!$on_edge} {
+            incr outside
+            set detail "[$bterm getName] has no shape on the bottom edge"
         }
     }
     verdict pin_neck [expr {$outside == 0}] [expr {$outside ? "$outside pins outside the neck, e.g. $detail" : \

@@ -168,4 +168,5 @@ def main():
     print(f"pin_diodes: PASS {checked} input pins")
 
 
-main()
+if __name__ == "__main__":
+    main()

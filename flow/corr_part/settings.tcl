@@ -73,6 +73,10 @@ set timing_driven       1
 # A diode beside every input pin protects the partition's gates from a top
 # route of any length.
 set pin_diode           sg13g2_antennanp
+# The router reaches the diode's pin by a via on the Metal2 track 0.48 um
+# from the cell's left edge (run P15), which is where an input pin that
+# reaches over the first row stands above it.
+set pin_diode_access    0.48
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

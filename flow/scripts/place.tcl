@@ -59,12 +59,77 @@ if {[info exists pin_diode]} {
             }
         }
     }
+    # Pins that reach over a row (flow/$design/pins.tcl) come first: their
+    # diode goes where its pin lies under the pin's track, so that one via
+    # joins the two. The others take the nearest free site.
+    set reaching {}
+    set others   {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
             || [$bterm getName] in $clock_ports} {
             continue
         }
+        set pin [$bterm getBBox]
+        set over {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$pin yMax] > [$box yMin] && [$pin yMin] < [$box yMax]
+                && [$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax]} {
+                set over $row
+            }
+        }
+        if {$over ne ""} {
+            lappend reaching [list $bterm $over]
+        } else {
+            lappend others $bterm
+        }
+    }
+    set aligned 0
+    foreach item $reaching {
+        lassign $item bterm row
+        set pin  [$bterm getBBox]
+        set box  [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set span [expr {($width + $site - 1) / $site}]
+        # The pin's track is the centre of its narrowest shape (the others
+        # are the pad over the diode).
+        set stem {}
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {![llength $stem] || [$shape getDX] < [lindex $stem 0]} {
+                    set stem [list [$shape getDX] [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+                }
+            }
+        }
+        set x    [expr {[lindex $stem 1] - [ord::microns_to_dbu $pin_diode_access]}]
+        set index [expr {($x - [$box xMin]) / $site}]
+        if {($x - [$box xMin]) % $site || $x < [$box xMin] || $x + $width > [$box xMax]} {
+            error "pin diodes: [$bterm getName]'s track is off the site grid of its row"
+        }
+        set free 1
+        for {set k 0} {$k < $span} {incr k} {
+            if {[dict exists $taken [$row getName],[expr {$index + $k}]]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            lappend others $bterm
+            continue
+        }
+        for {set k 0} {$k < $span} {incr k} {
+            dict set taken [$row getName],[expr {$index + $k}] 1
+        }
+        set inst [odb::dbInst_create $block $diode pin_diode_[incr guarded]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        [$inst findITerm A] connect [$bterm getNet]
+        incr aligned
+    }
+    puts "pin diodes: $aligned of [llength $reaching] under the pins that reach over a row"
+    foreach bterm $others {
+        set net [$bterm getNet]
         set pin [$bterm getBBox]
         set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
