@@ -261,14 +261,23 @@ each of 300 macro inputs for hold. Both allowances are those that the routed
 partition of run P12 took (0.15 and 250 inputs were planned first, and that
 partition was routed at 54.4%). The routed partition must come to 53% within
 half a point. A diode (``sg13g2_antennanp``) stands beside every input pin
-inside the partition, so that a top route of any length to the pin is
-protected, and its diffusion area is given at the pin in the abstract.
+but ``clk`` inside the partition, so that a top route of any length to the
+pin is protected, and its diffusion area is given at the pin in the
+abstract. The diode must be joined to its pin through the pin's own layer
+or below. The pins alternate between Metal2 and Metal4 and are 1 um long,
+except the inputs on Metal2: these reach 6.56 um into the die, over their
+diode in the first row, with a pad of Metal2 over the diode's pin, so
+that the diode joins the pin by one via. The top's gates that a partition
+output drives each have a diode beside them, joined through the lowest
+layer that reaches the gate's pin.
 
 Two accumulator macros lie along the top edge with their pins facing down.
 The third accumulator macro and the phase table lie along the bottom edge,
 mirrored so that their pins face up. Logic fills the band between the two
-rows. All partition pins are on the bottom edge in a neck of about 150 um at
-the east end of the bottom row, next to the phase table. The bottom row and
+rows. All partition pins are on the bottom edge in the neck at the east
+end of the bottom row, next to the phase table; they span about 300 um
+(1,566.1 to 1,865.4 um from the partition's west edge, floorplan check of
+trial P16b). The bottom row and
 the neck set the least width (784.48 + 702.83 um of macros and 160 um of
 neck). At the core area above, the width is chosen so that the top die,
 two partitions across and two high with the channel and the band, comes to

@@ -112,3 +112,26 @@ a point and leaves the allowance to the placed database. It failed on run
 P12's routed partition (``FAIL utilization_routed: 54.4% routed, target 53%
 within half a point``) and passed on run P13's (52.9%).
 
+
+5. Pins that reach over their diode
+===================================
+
+From commit 804cd1a each Metal2 input of the partition reaches 6.56 um
+into the die, with a pad over its diode in the first row (the pin-diode
+record, section 4). The pin item now asks that every pin have a shape on
+the die's bottom edge inside the neck and that none of its shapes reach
+past the first row. On trial P16b's placed database it passed:
+
+.. code-block:: text
+
+   PASS pin_neck: all on the bottom edge from 1566.1 to 1865.4 um, inside the neck 1512.5 to 1870.1 um
+   check_floorplan: 9 passed, 0 failed
+
+A copy of that database with both shapes of ``smp_valid`` lifted 10 um
+off the edge by a scratch script (``openroad -python``, not kept) failed
+with status 1:
+
+.. code-block:: text
+
+   FAIL pin_neck: 3 pins outside the neck, e.g. smp_valid has no shape on the bottom edge
+   check_floorplan: 8 passed, 1 failed

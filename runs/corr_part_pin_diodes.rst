@@ -76,3 +76,58 @@ reach the diode. Joining every diode on Metal1 or Metal2 would need the
 diode's access fixed before routing (a pre-routed stub, or pins spread
 further apart); it was not tried, and the miss is listed in
 ``signoff/pending``.
+
+4. Second attempt: pins that reach over their diode (trials P16a, P16b)
+=======================================================================
+
+The routed wires of run P15 showed the cause of the 39 Metal2 misses.
+``cfg_data[26]``, for example, leaves its pin (x = 1,659.36 um) on Metal2,
+jogs twice on Metal2 in the die margin to the track at 1,657.44 um, climbs
+to Metal3 at the height of the diode's row and comes down on the diode's
+pin at 1,658.88 um. The diode stood in the second row, 0.48 um off the
+pin's track, and the track straight above the pin was taken. In run P15,
+the diodes of the Metal4 pins took many of the first row's sites under
+the Metal2 pins, which left those diodes up to 3.3 um off their pins'
+tracks.
+
+Trial P16a (from the floorplan stage, on the synthesis of P15) placed
+the diodes of the 76 Metal2 inputs first, each in the first row with its
+pin's Metal2 access track (0.48 um from the cell's left edge, as the
+router used in P15) under the pin, and made those pins reach 6.56 um into
+the die, over the diode's pin. The Metal4 inputs' diodes took the nearest
+sites left. After the global and detailed route:
+
+.. code-block:: text
+
+   pin_diodes: 153 input pins, diode distance from the pin median 6.1 um, largest 9.5 um
+   pin_diodes:   pin Metal2, joined on Metal2: 70
+   pin_diodes:   pin Metal2, joined on Metal3: 6
+   pin_diodes:   pin Metal4, joined on Metal4: 77
+   pin_diodes: FAIL 6 problems on 153 input pins
+
+Each of the six had its diode reached by a via on the diode's second
+access track (0.96 um from its left edge), one track east of the pin,
+and a Metal3 jog from the pin's upper end: ``cfg_data[28]`` came down at
+(1,657.92, 6.30) um beside a pin on the track at 1,657.44 um.
+
+Trial P16b added a pad of the pin's own metal over the diode's pin,
+across both access tracks (0.68 x 2.11 um for each Metal2 input), so
+that a via on either track lands on the pin. After the global and
+detailed route and after the last repair of the routed database:
+
+.. code-block:: text
+
+   pin_diodes: 153 input pins, diode distance from the pin median 6.1 um, largest 9.5 um
+   pin_diodes:   pin Metal2, joined on Metal2: 76
+   pin_diodes:   pin Metal4, joined on Metal4: 77
+   pin_diodes: PASS 153 input pins
+
+The slack before the last repair was -0.084 ns (functional, slow; P15
+-0.110 ns) and the hold slack +0.023 ns (fast; P15 +0.037 ns); the route
+ended without violations and without antenna violations. The floorplan
+check now allows a pin's shapes to reach into the first row, so long as
+one of them lies on the die's bottom edge; it was seen to fail on a
+database with one pin lifted 10 um off the edge (section 6 of the
+floorplan check's record). The change is commit 804cd1a. The Metal4
+inputs' diodes are joined on Metal4, the pin's own layer, which is the
+lowest layer on which any wire can reach such a pin.

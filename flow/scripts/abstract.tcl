@@ -256,9 +256,14 @@ foreach line [split $text \n] {
 if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> die_width die_height]} {
     error "$out_dir/$design.lef gives no SIZE"
 }
-set covered {}
+# A pin is free if one of its shapes lies on the die edge with the half
+# next to the edge clear of obstructions. Other shapes of the pin (the pad
+# of a Metal2 input over its diode, flow/corr_part/pins.tcl) lie inside.
+set free {}
+set named {}
 foreach pin $pin_shapes {
     lassign $pin name layer x0 y0 x1 y1
+    dict set named $name 1
     if {$y0 <= 0.0} {
         set y1 [expr {($y0 + $y1) / 2.0}]
     } elseif {$y1 >= $die_height} {
@@ -268,16 +273,20 @@ foreach pin $pin_shapes {
     } elseif {$x1 >= $die_width} {
         set x0 [expr {($x0 + $x1) / 2.0}]
     } else {
-        lappend covered $name
         continue
     }
+    set clear 1
     foreach block $obstructions {
         lassign $block block_layer bx0 by0 bx1 by1
         if {$block_layer eq $layer && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-            lappend covered $name
+            set clear 0
         }
     }
+    if {$clear} {
+        dict set free $name 1
+    }
 }
+set covered [lmap name [dict keys $named] {expr {[dict exists $free $name] ? [continue] : $name}}]
 if {!$pins} {
     error "$out_dir/$design.lef holds no pin"
 }

@@ -1,0 +1,85 @@
+=====================================================
+Top: guard diodes at the gates that the partitions drive
+=====================================================
+
+A top wire from a partition output meets its driver only inside the
+partition, on whatever layers the partition's route took, so the gate at
+the wire's far end has a diode (``sg13g2_antennanp``) beside it. The
+top's flow places these diodes before its global route
+(``flow/tororo_corr/antenna_guard.tcl``). The project's check
+``tests/guard_diodes.py`` (``make check-guard-diodes``) reads the routed
+top: every standard-cell input on a net that a partition output drives
+must have a diode on its net within 20 um, joined to the input's pin
+through the lowest layer that reaches the pin (the pin's own layer, or
+Metal2 for a pin on Metal1, which a route reaches by a via from Metal2).
+The nearest diode on the net is judged.
+
+1. Reading of run T14
+=====================
+
+Run T14 put a diode on each partition input (511 on the routed top) and
+one on each gate that a partition output drives, each at the gate's or
+pin's centre, left PLACED, and legalised them with the other cells. The
+new check on T14's final database failed with status 1:
+
+.. code-block:: text
+
+   guard_diodes: 818 inputs that the partitions drive, nearest diode median 11.8 um, largest 64.6 um
+   guard_diodes:   pin Metal1, joined on Metal2: 44
+   guard_diodes:   pin Metal1, joined on Metal3: 733
+   guard_diodes:   pin Metal1, joined on Metal4: 32
+   guard_diodes:   pin Metal1, joined on Metal5: 9
+   guard_diodes:   u_merge.capture\[0\]$_DFF_P_/D: diode joined on Metal3, above Metal2
+   ...
+   guard_diodes: FAIL 849 problems on 818 inputs
+
+The 818 inputs are the D pins of the merge's capture registers and the
+other top gates on the partitions' outputs. Legalisation had moved the
+diodes a median 11.8 um, and in the same row as the gate the router joins
+the two on Metal3, its horizontal layer. A scratch reading of T14's
+diodes at the partitions' inputs found 246 of 260 Metal2 pins and 62 of
+251 Metal4 pins joined above the pin's layer.
+
+2. Change
+=========
+
+From commit 804cd1a the top places no diode at the partitions' inputs:
+each partition input has a diode of its own beside the pin inside the
+partition, joined on the pin's layer (the pin-diode record, section 4)
+and carried in the abstract's ANTENNADIFFAREA. For each gate that a
+partition drives, the diode goes where a Metal2 track crosses both the
+gate's input pin and one of the diode's two access tracks (0.48 and
+0.96 um from its left edge), within two rows above or below the gate, on
+sites that no cell takes, and is fixed there (FIRM), so that the router
+can join the two with one Metal2 wire. Where no such spot is free, the
+diode is left PLACED on the aligned spot in the row above and legalised
+with the other cells.
+
+3. Trials at global route (T15a to T15d)
+========================================
+
+Each trial ran the top's global-route stage on run T14's tree database
+(``4_cts.odb``) and T14's partition views, in a scratch folder.
+
+.. table:: Trials of the diode placement
+
+   =====  ===============================================  =======  ============  ===========================  ===============
+   Trial  Placement                                        Aligned  Displacement  Global route                 Slack, hold (ns)
+   =====  ===============================================  =======  ============  ===========================  ===============
+   T14    at the gate's centre, PLACED (as run)            -        1.7 um avg    no overflow                  -0.15, -0.06
+   T15a   FIRM on an aligned spot of the adjacent rows,     804      1.4 um avg,   GRT-0116: 12 cells over by   -
+          other cells pushed aside                                  61.4 max      one track at x = 2110 um
+   T15b   free aligned spot within two rows first, else     805      1.2 um avg,   GRT-0116: 10 cells over by   -
+          as T15a (353 on free sites)                               52.8 max      one track at x = 2117 um
+   T15c   free aligned spot within two rows, else PLACED   354      0.3 um avg    no overflow                  -0.14, -0.07
+          on the row above and legalised
+   T15d   as T15c with both access tracks of the diode      376      0.3 um avg    no overflow                  -0.18, -0.06
+   =====  ===============================================  =======  ============  ===========================  ===============
+
+The overflow of T15a and T15b lay in one column of global-route cells
+across the band, east of the channel where the east partitions' pins
+come in, with the partitions' ``dmp_data`` and ``cfg_data`` nets and the
+merge's capture nets crossing it; pushing the cells beside the capture
+registers aside by up to 61 um took that column over its horizontal
+capacity. T15d is the committed placement. The slack figures are the
+global-route estimates of ``5_1_grt_timing.rpt``.
