@@ -256,22 +256,26 @@ foreach line [split $text \n] {
 if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> die_width die_height]} {
     error "$out_dir/$design.lef gives no SIZE"
 }
-# A pin is free if one of its shapes lies on the die edge with the half
-# next to the edge clear of obstructions. Other shapes of the pin (the pad
-# of a Metal2 input over its diode, flow/corr_part/pins.tcl) lie inside.
+# A pin is free if one of its shapes lies on the die edge with its first
+# half micron clear of obstructions, the half of a 1 um pin next to the
+# edge. Other shapes of the pin (the pad of a Metal2 input over its diode,
+# flow/corr_part/pins.tcl) lie inside, and the partition's own wire may
+# join a Metal2 input further in, where the abstract shows it as an
+# obstruction (run P16: cfg_data[22] from 2.4 um in).
+set access_depth 0.5
 set free {}
 set named {}
 foreach pin $pin_shapes {
     lassign $pin name layer x0 y0 x1 y1
     dict set named $name 1
     if {$y0 <= 0.0} {
-        set y1 [expr {($y0 + $y1) / 2.0}]
+        set y1 [expr {min($y1, $y0 + $access_depth)}]
     } elseif {$y1 >= $die_height} {
-        set y0 [expr {($y0 + $y1) / 2.0}]
+        set y0 [expr {max($y0, $y1 - $access_depth)}]
     } elseif {$x0 <= 0.0} {
-        set x1 [expr {($x0 + $x1) / 2.0}]
+        set x1 [expr {min($x1, $x0 + $access_depth)}]
     } elseif {$x1 >= $die_width} {
-        set x0 [expr {($x0 + $x1) / 2.0}]
+        set x0 [expr {max($x0, $x1 - $access_depth)}]
     } else {
         continue
     }
