@@ -83,3 +83,31 @@ merge's capture nets crossing it; pushing the cells beside the capture
 registers aside by up to 61 um took that column over its horizontal
 capacity. T15d is the committed placement. The slack figures are the
 global-route estimates of ``5_1_grt_timing.rpt``.
+
+5. Trial T16a: aligned spots up to five rows away
+=================================================
+
+On run T15's detailed route (section 4), 409 of the 421 diodes on an
+aligned spot were joined on Metal2, but only 80 of the 397 that found no
+free aligned spot within two rows and were legalised. Trial T16a widened
+the search for a free aligned spot to five rows above and below the gate
+(at most 18.9 um of Metal2), with everything else as in run T15, and ran
+the top's global and detailed route on T15's tree database in a scratch
+folder: 598 diodes found an aligned spot, the global route had no
+overflow (slack -0.03 ns at run T15's global route, +0.02 ns here), and
+after the detailed route, without antenna violations:
+
+.. code-block:: text
+
+   guard_diodes: 818 inputs that the partitions drive, nearest diode median 7.9 um, largest 72.6 um
+   guard_diodes:   pin Metal1, joined on Metal2: 591
+   guard_diodes:   pin Metal1, joined on Metal3: 197
+   guard_diodes:   pin Metal1, joined on Metal4: 25
+   guard_diodes:   pin Metal1, joined on Metal5: 5
+
+564 of the 598 aligned diodes were joined on Metal2, and 27 of the 220
+legalised ones. The detailed route took 4,129 s against 2,085 s for run
+T15's, partly while run T15's own route and repair ran on the same cores.
+The change was not carried through the repair stages and sign-off in this
+session, so the committed flow keeps the search within two rows; the
+trial's 591 is the best figure of the check so far.

@@ -30,8 +30,18 @@ foreach bterm [$block getBTerms] {
     if {[llength $bpins] != 1} {
         error "$name has [llength $bpins] pin shapes, where one is expected"
     }
-    set boxes [[lindex $bpins 0] getBoxes]
-    set box   [lindex $boxes 0]
+    # The shape on the die edge gives the position; a partition's Metal2
+    # input also has a pad inside, over its diode.
+    set box {}
+    foreach shape [[lindex $bpins 0] getBoxes] {
+        if {[$shape yMin] <= [$die yMin] || [$shape yMax] >= [$die yMax]
+            || [$shape xMin] <= [$die xMin] || [$shape xMax] >= [$die xMax]} {
+            set box $shape
+        }
+    }
+    if {$box eq ""} {
+        error "$name is off the die edge"
+    }
     set layer [[$box getTechLayer] getName]
     set x0 [$box xMin]
     set y0 [$box yMin]
