@@ -131,3 +131,35 @@ database with one pin lifted 10 um off the edge (section 6 of the
 floorplan check's record). The change is commit 804cd1a. The Metal4
 inputs' diodes are joined on Metal4, the pin's own layer, which is the
 lowest layer on which any wire can reach such a pin.
+
+5. Run P16 and the scan enable's tree (trial P17a)
+==================================================
+
+Run P16 rebuilt the partition from synthesis with commit 97e93e6, as the
+first half of a ``make signoff`` from a clean checkout on an empty build
+folder. Up to its last repair stage it repeated trial P16b exactly. The
+pin-diode check passed on its final database (153 of 153, as in P16b).
+The flow's final report read setup +0.005 ns (functional, slow) and hold
++0.054 ns (fast), and sign-off agreed (+0.005163 and +0.05397 ns).
+Sign-off's electrical check failed in shift mode:
+
+.. code-block:: text
+
+   capacitance/shift/slow_1p08V_125C  1 pins over; worst fanout12902/X 340 fF (at most 300)
+   capacitance/shift/typ_1p20V_25C    1 pins over; worst fanout12902/X 311.5 fF (at most 300)
+
+``fanout12902`` is a buffer of the ``scan_en`` tree, driving the scan
+enables (SCE) of nine flops and the dump clock gate of the accumulator
+control. Both modes hold ``scan_en`` by case analysis, so the repairs of
+the routed database pass over its tree, which was last repaired with the
+case lifted at placement, on estimated wires. Run P15 had met the limit
+on its routing; P16's routing of the neck differed after the diode and pin
+changes, and the tree's longest net came out over it.
+
+From commit 31ed550 the last repair (``flow/scripts/eco_incremental.tcl``)
+repairs the tree again with the case lifted, after the hold repair of
+shift mode. Trial P17a ran that stage on P16's routed database: with the
+case lifted, the repair found five slew, two fanout and two capacitance
+misses, inserted three buffers and resized one cell, and sign-off's
+electrical and slack checks then passed (19 of 19 and 30 of 30; setup
++0.022 ns, hold +0.054 ns).

@@ -84,12 +84,12 @@ registers aside by up to 61 um took that column over its horizontal
 capacity. T15d is the committed placement. The slack figures are the
 global-route estimates of ``5_1_grt_timing.rpt``.
 
-5. Trial T16a: aligned spots up to five rows away
+5. Trial T15e: aligned spots up to five rows away
 =================================================
 
 On run T15's detailed route (section 4), 409 of the 421 diodes on an
 aligned spot were joined on Metal2, but only 80 of the 397 that found no
-free aligned spot within two rows and were legalised. Trial T16a widened
+free aligned spot within two rows and were legalised. Trial T15e widened
 the search for a free aligned spot to five rows above and below the gate
 (at most 18.9 um of Metal2), with everything else as in run T15, and ran
 the top's global and detailed route on T15's tree database in a scratch

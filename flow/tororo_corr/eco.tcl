@@ -211,7 +211,16 @@ puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved placed anew
 source flow/tororo_corr/obstructions.tcl
 route_obstructions
 
+# The band's horizontal capacity beside the east necks is Metal3 and
+# Metal5 alone: about 870 tracks across its 196 um at their derate of
+# 0.05, which the first global route fills. 873 nets crossed x = 2110 um
+# in run T15's detailed route (862 in run T14's), and with the repair's
+# cells this reroute ended one track over in 41 cells of that column
+# (GRT-0116, run T15). It takes those two layers underated.
 foreach {layer adjustment} $route_adjustments {
+    if {$layer in {Metal3 Metal5}} {
+        set adjustment 0.0
+    }
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access

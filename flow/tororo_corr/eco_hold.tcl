@@ -82,7 +82,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repairing marks nets for the global router, which needs its own state
 # first (a session without it crashed in GRouteDbCbk).
+# Metal3 and Metal5 underated, as in the reroute of the repair stage
+# (flow/tororo_corr/eco.tcl), whose routing this stage reads.
 foreach {layer adjustment} $route_adjustments {
+    if {$layer in {Metal3 Metal5}} {
+        set adjustment 0.0
+    }
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/tororo_corr/obstructions.tcl
