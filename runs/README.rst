@@ -47,6 +47,15 @@ figure.
                        tree stage, late branches
    P15   corr_part     Pin diodes fixed on the sites     sign-off      +0.034    0         +0.026     0         0      1,062,304    corr_part_pin_diodes
                        nearest their pins
+   P16a  corr_part     Metal2 inputs reach over their    detailed      -         -         -          0         0      -            corr_part_pin_diodes
+                       diodes (trial)                    route
+   P16b  corr_part     P16a with a pad over each         last repair   -0.084    -0.250    +0.023     0         0      -            corr_part_pin_diodes
+                       diode's pin (trial)               (before)
+   P16   corr_part     P16b in make signoff, commit      sign-off      +0.005    0         +0.054     0         0      1,063,779    corr_part_pin_diodes
+                       97e93e6 (electrical missed)
+   P17a  corr_part     scan_en tree repaired in the      sign-off      +0.022    0         +0.054     0         -      -            corr_part_pin_diodes
+                       last repair (trial on P16)        (electrical,
+                                                         slack only)
    T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
    T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
    T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
@@ -84,6 +93,18 @@ figure.
                        budget copy at every stage        (stopped)
    T14   tororo_corr   Margins blocked, shift repair,    sign-off      +0.154    0         +0.038     0         0      -            top_route
                        window offset, output budgets
+   T15a  tororo_corr   Guard diodes fixed beside their   global route  -         -         -          yes       -      -            top_guard_diodes
+                       gates, cells pushed (trial)
+   T15b  tororo_corr   T15a, free spots first (trial)    global route  -         -         -          yes       -      -            top_guard_diodes
+   T15c  tororo_corr   Free aligned spots only (trial)   global route  -0.14     -1.38     -0.07      0         -      -            top_guard_diodes
+   T15d  tororo_corr   T15c with both access tracks      global route  -0.18     -2.05     -0.06      0         -      -            top_guard_diodes
+                       (trial)
+   T15   tororo_corr   T15d on P16, commit 97e93e6;      global route  -0.03     -0.06     -0.02      0         -      -            top_guard_diodes
+                       stopped in the repair reroute
+                       (GRT-0116)
+   T15e  tororo_corr   Free aligned spots within five    global route  +0.02     0         -0.01      0         -      -            top_guard_diodes
+                       rows (trial on T15, detailed
+                       route too)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -105,6 +126,18 @@ Run P14 rebuilt the partition from its floorplan stage with the tree
 changes of commit 5be6a51, and run T12 the top on it from synthesis; both
 had whole sign-off runs (``signoff run --record`` for P14, ``make
 signoff-top`` for T12).
+
+Runs P16 and T15 are the ``make signoff`` of commit 97e93e6 from a clean
+checkout on an empty build folder: the partition's sign-off failed its
+electrical check in shift mode (trial P17a tried the fix), and the top
+stopped in its repair stage's global reroute, one track over capacity
+across the band (the top's guard-diode record, section 4). The same
+stage, rerun on T15's database with Metal3 and Metal5 underated in the
+reroute (commit 99644e5), routed globally without overflow. Trials
+P16a, P16b, T15a to T15e ran single stages in scratch folders on the
+databases named in their records. The make signoff of commit edbfc66
+from a clean checkout on an empty build folder repeated runs P15 and T14
+exactly (every sign-off figure and own check the same).
 
 Runs P15 and T14 are the ``make signoff`` of the Release 1.0: P15 rebuilt
 the partition from synthesis on an empty build folder at commit 90a6665,

@@ -11,16 +11,20 @@ and 16 SRAM macros.
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
 **Status: not signed off.** Both levels are routed at full size, with GDS,
-and were rebuilt and checked by the Release 1.0 `make signoff` (runs P15
-and T14, commit 20fef49; Release 1.0 below). The top passes every sign-off check
-but `levels`, which is open because the partition is OPEN on its mutant
-draw alone (25 of 30 caught, bar 85%), which no port test can raise
+and were rebuilt and checked by the Release 1.0 `make signoff` from a
+clean checkout of commit edbfc66 on an empty build folder (runs P15 and
+T14; Release 1.0 below). The top passes every sign-off check but
+`levels`, which is open because the partition is OPEN on its mutant draw
+alone (25 of 30 caught, bar 85%), which no port test can raise
 (*Tororo-CORR verification*, section 6). Of the project's own checks, the
 four-state reset, floorplan, scan shift, flat timing (every partition port
 budget met in all four contexts, both modes, both corners) and clock
-insertion and skew checks pass; the pin-diode check fails on 43 of the
-partition's 153 input pins. Every open item is in `signoff/pending` with
-its figure and cause.
+insertion and skew checks pass there; the pin-diode check fails on 43 of
+the partition's 153 input pins. After the release, the partition's pin
+diodes were joined on their pins' layers (run P16, 153 of 153) and the
+top's guard diodes moved beside their gates (run T15), but that rebuild
+is not through `make signoff` yet (see *After Release 1.0*). Every open
+item is in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -50,6 +54,8 @@ results. Each figure names the run that made it; the runs are described in
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P15, T14 |
 | Antennas | kit's limits | sign-off's check passes at both levels | P15, T14 |
 | Partition pin diodes | a diode beside each input, joined on the pin's layer or below | every one of 153 within 12 um of its pin; 110 joined on the pin's layer or below, 43 above (missed) | P15, `make check-pin-diodes` |
+| Partition pin diodes, after the release | as above | 153 of 153 joined on the pin's layer, within 9.5 um (pass) | P16, `make check-pin-diodes` |
+| Top guard diodes | a diode beside each gate that a partition drives, joined through the lowest layer that reaches the gate's pin | T14: 44 of 818 joined on Metal2; after the release, 489 of 818 at T15's detailed route, 591 in trial T15e (missed) | T14 and T15, `make check-guard-diodes` |
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P15, T14 |
 
 Runs P15 and T14 are the partition and top of the Release 1.0 `make
@@ -62,24 +68,18 @@ simulation passes on the final databases of P15 and T14.
 
 ## Release 1.0
 
-Release 1.0 is commit 20fef49, released from its routed databases of runs
-P15 and T14. **It is not signed off**: the partition is OPEN on its
-mutant draw, the top's `levels` check is open on it, and the project's
-pin-diode check fails. Its `make signoff` was started from a clean
-checkout of commit 90a6665 on an empty build folder and stopped in the
-top's global route (run T14a, section 16 of the top's record), then run
-on the same build folder at commit 10459f7, where every partition stage
-kept its input digests and the top was rebuilt from its floorplan stage
-(run T14). That run failed only the top's antenna check, on its pending
-row for a net that no longer broke the rule; with the row removed
-(commit 20fef49), `make signoff` was run once more on the same build
-folder, every flow stage up to date, and printed:
+Release 1.0 is commit edbfc66, whose design and flow files are those of
+commit 20fef49 (the two later commits changed documents only). **It is
+not signed off**: the partition is OPEN on its mutant draw, the top's
+`levels` check is open on it, and the project's pin-diode check fails.
+Its `make signoff` was run once from a clean checkout of edbfc66 on an
+empty build folder, without interruption (2 h 7 min, with another run
+beside it), and printed, among its stage lines (excerpt in
+`runs/make_signoff_edbfc66.txt`):
 
 ```
 SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
-  fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
-  fail corr_part: build/signoff/corr_part/report.json says OPEN
 fourstate: PASS
 check_floorplan: 8 passed, 0 failed
 pin_diodes: FAIL 43 problems on 153 input pins
@@ -94,11 +94,38 @@ clock_tree: PASS 6_final slow
 make signoff: failed: check-pin-diodes
 ```
 
-The figures of that run: partition setup +0.034 ns, hold +0.026 ns, 23.6
-mW, IR drop 0.07%; top setup +0.154 ns, hold +0.038 ns, 116.1 mW, IR drop
-0.73%, DRC, LVS and antennas passing at both levels. The hand-off views of
-the release were built by `make views` from these databases (runs P15 and
-T14).
+Its partition and top repeated runs P15 and T14 exactly: every sign-off
+figure and every own check's output is the same as in the earlier,
+resumed `make signoff` of commit 20fef49 on which the figures of this
+README were first read. The figures: partition setup +0.034 ns, hold
++0.026 ns, 23.6 mW, IR drop 0.07%; top setup +0.154 ns, hold +0.038 ns,
+116.1 mW, IR drop 0.73%, DRC, LVS and antennas passing at both levels.
+The hand-off views of the release were built by `make views` from the
+databases of runs P15 and T14.
+
+## After Release 1.0
+
+The commits after the release change the layout at both levels; none of
+them has been through a whole `make signoff` yet.
+
+- Partition pin diodes (commit 804cd1a): each Metal2 input reaches
+  6.56 um into the die, over its diode in the first row, with a pad over
+  the diode's pin. Run P16 (the `make signoff` of commit 97e93e6 from a
+  clean checkout): 153 of 153 diodes joined on their pin's layer.
+  Sign-off of P16 failed its electrical check on one buffer of the
+  `scan_en` tree (340 fF, limit 300, shift mode); from commit 31ed550
+  the last repair repairs that tree with its case lifted (trial P17a on
+  P16: electrical and slack pass, setup +0.022 ns).
+- Top guard diodes (commit 804cd1a): none at the partitions' inputs,
+  which carry their own; at each gate that a partition drives, a diode
+  fixed on a free site where one Metal2 track crosses the gate's pin and
+  the diode's. Check `make check-guard-diodes` (fails on run T14: 44 of
+  818 joined on Metal2). Run T15: 489 of 818 at its detailed route.
+- Run T15 stopped in the repair stage's global reroute, one track over
+  capacity across the band at x = 2110 um, where 873 nets cross about
+  870 derated horizontal tracks. From commit 99644e5 the routed-database
+  stages route with Metal3 and Metal5 underated; the stage, rerun on
+  T15's database, routed globally without overflow.
 
 ## RTL freeze and outlines
 
@@ -142,12 +169,17 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   sign-off because the bench must not reach inside the design
   (*Tororo-CORR verification*, section 6). Because the partition is open,
   the top's `levels` check is open too.
-- Partition pin diodes (run P15): 43 of 153 are joined to their pin only
-  through a layer above the pin's own; the pins stand 0.84 um apart and
-  the router jogs past its neighbours' wires. Pre-routed stubs were not
-  tried.
-- The top's guard diodes are joined wherever the router joins them; they
-  were not moved to the lowest layer, and no check reads their join layer.
+- Partition pin diodes: 43 of 153 joined above the pin's layer in
+  Release 1.0 (run P15); 153 of 153 joined on the pin's layer after it
+  (run P16), not yet in a release.
+- The top's guard diodes (check `make check-guard-diodes`): 489 of 818
+  joined on Metal2 in run T15, 591 in trial T15e; the band beside the
+  merge's capture registers is too full for a free aligned spot at every
+  gate, and pushing cells aside overflowed the global route (trials T15a
+  and T15b). Pending with three attempts.
+- The rebuild after the release (runs P16 and T15) has not been through
+  a whole `make signoff`; the partition's electrical fix and the top's
+  reroute fix were tried on single stages only.
 - The clock window is met with 36 ps at the early end and 8 ps at the late
   end (run T14); the centring relies on the view-to-flat offset measured on
   run T13 (-0.044 ns), which holds while the partition's tree and the
@@ -190,7 +222,7 @@ changes.
 | `make place-part`, `make place-top` | Synthesis to detailed placement of one level |
 | `make cts-part`, `make route-part`, `make final-part` | Clock tree, routing and GDS of the partition |
 | `make route-top`, `make final-top` | Clock tree, routing, the repair, resizing and hold stages on the routed database, and the assembled GDS of the top |
-| `make checks` | Four-state reset simulation, scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), and the partition's pin diodes on its routed database (`make check-pin-diodes`) |
+| `make checks` | Four-state reset simulation, scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), the partition's pin diodes on its routed database (`make check-pin-diodes`), and the top's guard diodes on its routed database (`make check-guard-diodes`) |
 | `make check-part`, `make check-part-final`, `make check-top-floorplan` | Floorplan, utilization and scan targets of the placed and routed partition, and of the top's floorplan |
 | `make views`, `make pin-tables` | Hand-off views of both levels from the final databases, and the pin tables |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks on the final databases; fails if any step fails |
