@@ -84,6 +84,44 @@ registers aside by up to 61 um took that column over its horizontal
 capacity. T15d is the committed placement. The slack figures are the
 global-route estimates of ``5_1_grt_timing.rpt``.
 
+4. Run T15
+==========
+
+Run T15 is the top of the ``make signoff`` of commit 97e93e6 from a clean
+checkout on an empty build folder, on partition run P16. Its global route
+placed 818 diodes, 421 of them on free aligned spots, without overflow
+(slack -0.03 ns, hold -0.02 ns at the global-route estimate). After the
+detailed route (2,085 s, no violations, no antenna violations):
+
+.. code-block:: text
+
+   guard_diodes: 818 inputs that the partitions drive, nearest diode median 7.8 um, largest 72.6 um
+   guard_diodes:   pin Metal1, joined on Metal2: 489
+   guard_diodes:   pin Metal1, joined on Metal3: 298
+   guard_diodes:   pin Metal1, joined on Metal4: 24
+   guard_diodes:   pin Metal1, joined on Metal5: 7
+
+A reading of the same database by placement status: of the 421 diodes on
+aligned spots, 409 were joined on Metal2; of the 397 legalised ones, 80.
+
+The repair stage on the routed database then stopped in its global
+reroute of the whole top (``GRT-0116``): 41 global-route cells of one
+column across the band, at x = 2,102 to 2,138 um, one track over a
+capacity of 32, and the router pushed three nets (``cfg_data[58]``,
+``cfg_data[99]``, ``dmp_data[348]``) through cells of capacity 0 inside
+the partitions. That stage had added 35 buffers, resized 76 cells and
+inserted 185 hold buffers (run T14: 56, 67 and 72). A count of the routed
+wires of T15's detailed route found 873 nets crossing x = 2,110 um
+within the band on Metal3 and Metal5, the only horizontal signal layers
+there (862 in run T14's), against about 870 tracks at those layers'
+derate of 0.05 across the band's 196.56 um: the column was full in run
+T14 too, which had passed its reroute. From commit 99644e5 the stages on
+the routed database (repair, resizing, hold) route with Metal3 and Metal5
+underated. The repair stage, rerun on T15's database with that change,
+routed globally without overflow; its detailed route converged more
+slowly than run T14's (218 violations left after nine passes, against 0
+after eight).
+
 5. Trial T15e: aligned spots up to five rows away
 =================================================
 

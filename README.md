@@ -100,8 +100,8 @@ resumed `make signoff` of commit 20fef49 on which the figures of this
 README were first read. The figures: partition setup +0.034 ns, hold
 +0.026 ns, 23.6 mW, IR drop 0.07%; top setup +0.154 ns, hold +0.038 ns,
 116.1 mW, IR drop 0.73%, DRC, LVS and antennas passing at both levels.
-The hand-off views of the release were built by `make views` from the
-databases of runs P15 and T14.
+`make views`, run next on that build folder, wrote every view of both
+levels listed below from those databases (2 min).
 
 ## After Release 1.0
 
@@ -237,8 +237,9 @@ databases. It starts no flow stage, so `make final-part`, `make part-views`
 and `make final-top` come first, and it fails if an input is missing, if
 the partition's views are older than its final database, or if an input is
 rewritten while it runs. The views are never committed. They were built
-from runs P15 and T14 (`make views`, all files written and the SDC read
-back).
+from runs P15 and T14 (`make views` on the build folder of the Release 1.0
+`make signoff` from a clean checkout of commit edbfc66, all files written
+and the SDC read back).
 
 | File | Made by |
 |---|---|
