@@ -149,6 +149,6 @@ after the detailed route, without antenna violations:
 564 of the 598 aligned diodes were joined on Metal2, and 27 of the 220
 legalised ones. The detailed route took 4,129 s against 2,085 s for run
 T15's, partly while run T15's own route and repair ran on the same cores.
-The change was not carried through the repair stages and sign-off in this
-session, so the committed flow keeps the search within two rows; the
+The change was not carried through the repair stages and sign-off, so
+the committed flow keeps the search within two rows; the
 trial's 591 is the best figure of the check so far.
