@@ -120,10 +120,11 @@ the routed database (repair, resizing, hold) route with Metal3 and Metal5
 underated. The repair stage, rerun on T15's database with that change,
 routed globally without overflow; its detailed route converged more
 slowly than run T14's: 11,855, 3,373, 2,993, 634, 488, 409, 319, 302,
-218, 218, 113 and 104 violations after its first 12 passes (run T14's
-repair stage: none after 8). The rerun had not finished when this record
-was committed, and the later stages and sign-off of the rebuilt top were
-not run.
+218, 218, 113, 104, 104, 58, 55, 55, 1, 1 and 0 after 19 passes (run
+T14's repair stage: none after 8). Its first antenna round (51 nets)
+routed clean again after 9 passes, and a second round had 4 nets to
+repair when this record was committed; the stage had not finished, and
+the later stages and sign-off of the rebuilt top were not run.
 
 5. Trial T15e: aligned spots up to five rows away
 =================================================

@@ -125,11 +125,10 @@ them has been through a whole `make signoff` yet.
   capacity across the band at x = 2110 um, where 873 nets cross about
   870 derated horizontal tracks. From commit 99644e5 the routed-database
   stages route with Metal3 and Metal5 underated; the stage, rerun on
-  T15's database, routed globally without overflow, but its detailed
-  route converged slowly and had not finished when this was committed
-  (104 violations left after 12 passes; run T14's repair stage: none
-  after 8). Whether the band's east column can carry the rebuilt top
-  through its repairs is open.
+  T15's database, routed globally without overflow, and its detailed
+  route reached no violations after 19 passes (run T14's repair stage:
+  8); its antenna rounds had not finished when this was committed, and
+  the later stages and sign-off of the rebuilt top were not run.
 
 ## RTL freeze and outlines
 
