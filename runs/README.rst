@@ -56,6 +56,8 @@ figure.
    P17a  corr_part     scan_en tree repaired in the      sign-off      +0.022    0         +0.054     0         -      -            corr_part_pin_diodes
                        last repair (trial on P16)        (electrical,
                                                          slack only)
+   P17   corr_part     P16 with the fix of P17a, make    sign-off      +0.022    0         +0.054     0         0      1,063,825    corr_part_pin_diodes
+                       signoff of commit 8557b01
    T1    tororo_corr   First placement, placed abstract  placement     -0.001    0         -0.12      -         -      -            top_first_placement
    T2    tororo_corr   scan_en held, repair at place     placement     +0.21     0         -0.07      -         -      -            top_scan_enable
    T3    tororo_corr   Trunk and tree, global route      global route  -6.99     -151.0    -3.55      yes       -      -            (this table)
@@ -105,6 +107,10 @@ figure.
    T15e  tororo_corr   Free aligned spots within five    global route  +0.02     0         -0.01      0         -      -            top_guard_diodes
                        rows (trial on T15, detailed
                        route too)
+   T16   tororo_corr   T15 with the repair reroute       repair        -         -         -          yes       5      -            top_guard_diodes
+                       underated, make signoff of        detailed
+                       commit 8557b01, on P17            route
+                                                         (running)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -135,7 +141,16 @@ across the band (the top's guard-diode record, section 4). The same
 stage, rerun on T15's database with Metal3 and Metal5 underated in the
 reroute (commit 99644e5), routed globally without overflow. Trials
 P16a, P16b, T15a to T15e ran single stages in scratch folders on the
-databases named in their records. The make signoff of commit edbfc66
+databases named in their records.
+
+Runs P17 and T16 are the ``make signoff`` of commit 8557b01 (flow files
+as commit 99644e5) from a clean checkout on an empty build folder. The
+partition's sign-off was OPEN on its mutant draw alone; the top's repair
+stage left 21 global-route cells one track over in the band's east
+column and 5 routing violations after its 30 passes, and was in its
+first antenna round when the table was written.
+
+The make signoff of commit edbfc66
 from a clean checkout on an empty build folder repeated runs P15 and T14
 exactly (every sign-off figure and own check the same).
 

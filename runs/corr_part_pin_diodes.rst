@@ -163,3 +163,25 @@ case lifted, the repair found five slew, two fanout and two capacitance
 misses, inserted three buffers and resized one cell, and sign-off's
 electrical and slack checks then passed (19 of 19 and 30 of 30; setup
 +0.022 ns, hold +0.054 ns).
+
+6. Run P17
+==========
+
+Run P17 rebuilt the partition from synthesis with commit 8557b01 (flow
+files as commit 99644e5, which holds the fix of section 5), as the first
+half of a ``make signoff`` from a clean checkout on an empty build folder
+(started 13:37 UTC on 2026-12-25). Up to its last repair stage it is run
+P16; the last repair is trial P17a's. The partition's sign-off read
+``SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants``,
+with the electrical check passing (19 of 19) and these figures:
+
+.. code-block:: text
+
+   figures: ... die_area_um2=2.034e+06 core_area_um2=2.0095e+06 cell_area_um2=5.1725e+05 wire_length_um=1.755e+06
+            power_mw=23.592 period_ns=8.33 setup_slack_ns=0.021562 hold_slack_ns=0.054 timed_endpoints=17344
+
+Setup +0.022 ns and hold +0.054 ns are trial P17a's, and the utilization
+is 52.94% (standard cells 517,251 um2 and macros 546,574 um2 over the
+core). A run of the same flow files on another clean build folder
+(commit 99644e5, stopped once the partition was done) gave the same
+sign-off figures.

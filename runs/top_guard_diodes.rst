@@ -153,3 +153,66 @@ T15's, partly while run T15's own route and repair ran on the same cores.
 The change was not carried through the repair stages and sign-off, so
 the committed flow keeps the search within two rows; the
 trial's 591 is the best figure of the check so far.
+
+6. Run T16
+==========
+
+Run T16 is the top of the ``make signoff`` of commit 8557b01 (flow files
+as commit 99644e5) from a clean checkout on an empty build folder, on
+partition run P17 (the partition's record, section 6). Up to the detailed
+route its flow is run T15's. The detailed route took 4,012 s, the first
+half of it beside another route on the same cores, and ended without
+routing or antenna violations after one antenna round (41 nets). The
+guard-diode check on a copy of that database:
+
+.. code-block:: text
+
+   guard_diodes: 818 inputs that the partitions drive, nearest diode median 7.8 um, largest 72.6 um
+   guard_diodes:   pin Metal1, joined on Metal2: 488
+   guard_diodes:   pin Metal1, joined on Metal3: 299
+   guard_diodes:   pin Metal1, joined on Metal4: 27
+   guard_diodes:   pin Metal1, joined on Metal5: 4
+   guard_diodes: FAIL 381 problems on 818 inputs
+
+(330 joined above Metal2, and 51 whose nearest diode lies more than
+20 um from the gate.) Run T15 had 489 on Metal2 at the same stage.
+
+The repair stage on the routed database rerouted the whole top with
+Metal3 and Metal5 underated (commit 99644e5). Its global route ended
+without an error, but its congestion report lists 21 global-route cells
+one track over (capacity 34 or 36), all inside the band between x = 2,052
+and 2,124 um and y = 1,137 and 1,274 um. The detailed route that
+followed went 11,516, 3,383, 3,257, 920, 751, 685, 638, 625, 623, 621,
+113, 84, 49, 43, 22 and then 6 or 5 violations from the 21st to the 30th
+and last pass, and ended with 5 violations. Its twelfth pass (84 to 49)
+ran on one thread for about half an hour (load average 1.0 on 15 cores).
+Its first antenna round (43 nets) started the router again at 1,712
+violations.
+
+A count of the routed wires of T16's detailed route
+(``flow/diag/band_crossings.py``, on a copy of the database: nets with a
+horizontal piece across a vertical line within the band) gives the
+crossings of the band's Metal3 and Metal5:
+
+.. code-block:: text
+
+   band_crossings: x = 1950 um: 716 nets, pieces by layer {'Metal2': 3, 'Metal3': 362, 'Metal5': 363}
+   band_crossings: x = 2110 um: 873 nets, pieces by layer {'Metal2': 9, 'Metal3': 413, 'Metal4': 4, 'Metal5': 454}
+   band_crossings:   307 dmp_data#
+   band_crossings:   208 net#
+   band_crossings:   78 u_merge.capture#
+   band_crossings:   64 cfg_data#
+   band_crossings: x = 2300 um: 452 nets, pieces by layer {'Metal2': 4, 'Metal3': 276, 'Metal5': 180}
+   band_crossings: u_merge.capture: 768 flops, x 1331 to 2696 um, median 2021
+   band_crossings: u_merge.serial_word: 768 flops, x 1356 to 2720 um, median 2142
+   band_crossings: u_part0 R0: 192 dmp_data pins, x 1711 to 1871 um
+   band_crossings: u_part1 MY: 192 dmp_data pins, x 1957 to 2117 um
+
+(``net#`` are repair and port buffers' nets; the south instances' pins
+lie at the same x as the north ones.) The merge's capture and
+``serial_word`` registers spread over 1,400 um of the band, so the dump
+words of the east instances, whose pins end at x = 2,117 um, run both
+west and east across the column just past their pins. The column is full
+because the placer spreads the merge's registers along the band, not
+because of the diodes: run T14, without the diodes' fixed spots, already
+had 862 crossings there.

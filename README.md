@@ -23,8 +23,12 @@ insertion and skew checks pass there; the pin-diode check fails on 43 of
 the partition's 153 input pins. After the release, the partition's pin
 diodes were joined on their pins' layers (run P16, 153 of 153) and the
 top's guard diodes moved beside their gates (run T15), but that rebuild
-is not through `make signoff` yet (see *After Release 1.0*). Every open
-item is in `signoff/pending` with its figure and cause.
+has not finished a `make signoff` yet: the one started on commit 8557b01
+gave the same partition verdict with all 153 pin diodes joined (run
+P17), while its top (run T16) was still in the repair stage's detailed
+route when this was written, slowed by a full column of the band (see
+*After Release 1.0*). Every open item is in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -34,7 +38,7 @@ results. Each figure names the run that made it; the runs are described in
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.034 ns, hold +0.026 ns, both modes, `scan_en` timed in shift | P15, `make signoff` |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.022 ns, hold +0.054 ns, both modes, `scan_en` timed in shift (Release 1.0, P15: +0.034 ns, +0.026 ns) | P17, `make signoff` of 8557b01 |
 | Clock, top level | as above | setup +0.154 ns, hold +0.038 ns, both modes | T14, `make signoff` |
 | Flat timing, both levels | no negative slack, partition ports within budget | setup +0.050 ns, hold +0.015 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner | T14 and P15, `make check-flat CHECK_STAGE=6_final` |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
@@ -43,18 +47,18 @@ results. Each figure names the run that made it; the runs are described in
 | Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12; 22,185 in all again in P15 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6; 7,519 in all again in T14 |
-| Partition utilization | 53% routed, within half a point | 52.9% routed | P15, `make check-part-final` |
+| Partition utilization | 53% routed, within half a point | 52.9% routed (P17: 52.94% in its sign-off figures) | P15, `make check-part-final`; P17 |
 | Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T14, P15 |
 | Channels between partitions | at most 40 um | 38.4 um | T14 |
 | Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.436 to 5.092 ns, skew 0.655 ns | T14 and P15, `make check-clock CLOCK_STAGE=6_final` |
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
 | Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.73% | P15, T14 |
-| Power | (no target) | partition 23.6 mW, whole chip 116.1 mW in the workload run | P15, T14 |
+| Power | (no target) | partition 23.6 mW, whole chip 116.1 mW in the workload run | P15 and P17, T14 |
 | Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P15 and T10b |
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P15, T14 |
 | Antennas | kit's limits | sign-off's check passes at both levels | P15, T14 |
 | Partition pin diodes | a diode beside each input, joined on the pin's layer or below | every one of 153 within 12 um of its pin; 110 joined on the pin's layer or below, 43 above (missed) | P15, `make check-pin-diodes` |
-| Partition pin diodes, after the release | as above | 153 of 153 joined on the pin's layer, within 9.5 um (pass) | P16, `make check-pin-diodes` |
+| Partition pin diodes, after the release | as above | 153 of 153 joined on the pin's layer, within 9.5 um (pass) | P16 and P17, `make check-pin-diodes` (P17: the check's script on the final database, beside the run) |
 | Top guard diodes | a diode beside each gate that a partition drives, joined through the lowest layer that reaches the gate's pin | T14: 44 of 818 joined on Metal2; after the release, 489 of 818 at T15's detailed route, 591 in trial T15e (missed) | T14 and T15, `make check-guard-diodes` |
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P15, T14 |
 
@@ -105,8 +109,11 @@ levels listed below from those databases (2 min).
 
 ## After Release 1.0
 
-The commits after the release change the layout at both levels; none of
-them has been through a whole `make signoff` yet.
+The commits after the release change the layout at both levels. A
+`make signoff` of commit 8557b01 (flow files as commit 99644e5) from a
+clean checkout on an empty build folder was started at 13:37 UTC on
+2026-12-25 (runs P17 and T16); it had not finished when this section was
+written, and its outcome is given in the last item below.
 
 - Partition pin diodes (commit 804cd1a): each Metal2 input reaches
   6.56 um into the die, over its diode in the first row, with a pad over
@@ -129,6 +136,22 @@ them has been through a whole `make signoff` yet.
   route reached no violations after 19 passes (run T14's repair stage:
   8); its antenna rounds had not finished when this was committed, and
   the later stages and sign-off of the rebuilt top were not run.
+- The `make signoff` of commit 8557b01: its partition, run P17, gave
+  `SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants`
+  with setup +0.022 ns, hold +0.054 ns, 23.6 mW and 52.9% utilization,
+  and the pin-diode check passes on its final database (153 of 153,
+  read beside the run). Its top, run T16, routed without violations
+  (4,012 s; 488 of 818 guard diodes joined on Metal2), but the repair
+  stage's reroute with Metal3 and Metal5 underated left 21 global-route
+  cells one track over in the band's east column, and its detailed
+  route ended its 30 passes with 5 violations; the first antenna round
+  was still routing (49 violations after 8 passes) at 18:06 UTC. The
+  column is full because the merge's 768 capture and 768 `serial_word`
+  flops spread over 1,400 um of the band, so the east partitions' dump
+  words cross it (873 nets against about 870 tracks; the top's
+  guard-diode record, section 6). Its later stages, the top's sign-off
+  and the own checks had not run. No `make signoff` of the current flow
+  has finished, and Release 1.0 stays the last one that has.
 
 ## RTL freeze and outlines
 
@@ -180,9 +203,20 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   merge's capture registers is too full for a free aligned spot at every
   gate, and pushing cells aside overflowed the global route (trials T15a
   and T15b). Pending with three attempts.
-- The rebuild after the release (runs P16 and T15) has not been through
-  a whole `make signoff`; the partition's electrical fix and the top's
-  reroute fix were tried on single stages only.
+- No `make signoff` of the flow after the release has finished. That of
+  commit 8557b01 passed its partition (run P17: open on mutants alone,
+  153 of 153 pin diodes) and had its top (run T16) still in the repair
+  stage's detailed route at 18:06 UTC, 5 violations left after 30
+  passes and an antenna round under way.
+- The band's east column, at x = 2,110 um, is full: 873 nets cross
+  about 870 tracks of Metal3 and Metal5 (run T16), since the merge's
+  capture and `serial_word` registers spread over 1,400 um of the band
+  and the east partitions' dump words cross the column just past their
+  pins. The repair stage's full reroute then overflows by one track
+  (run T15) or, underated, routes slowly and leaves violations (run T16).
+  Not yet tried: keeping the merge's capture registers of each side on
+  that side of the column, or an incremental reroute of the changed nets
+  only in place of the full reroute.
 - The clock window is met with 36 ps at the early end and 8 ps at the late
   end (run T14); the centring relies on the view-to-flat offset measured on
   run T13 (-0.044 ns), which holds while the partition's tree and the
