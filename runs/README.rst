@@ -107,7 +107,7 @@ figure.
    T15e  tororo_corr   Free aligned spots within five    global route  +0.02     0         -0.01      0         -      -            top_guard_diodes
                        rows (trial on T15, detailed
                        route too)
-   T16   tororo_corr   T15 with the repair reroute       repair        -         -         -          yes       5      -            top_guard_diodes
+   T16   tororo_corr   T15 with the repair reroute       repair        -         -         -          yes       12     -            top_guard_diodes
                        underated, make signoff of        detailed
                        commit 8557b01, on P17            route
                                                          (running)
@@ -147,8 +147,9 @@ Runs P17 and T16 are the ``make signoff`` of commit 8557b01 (flow files
 as commit 99644e5) from a clean checkout on an empty build folder. The
 partition's sign-off was OPEN on its mutant draw alone; the top's repair
 stage left 21 global-route cells one track over in the band's east
-column and 5 routing violations after its 30 passes, and was in its
-first antenna round when the table was written.
+column and 5 routing violations after its 30 passes, 12 after its first
+antenna round's, and was in its second antenna round when the table was
+written.
 
 The make signoff of commit edbfc66
 from a clean checkout on an empty build folder repeated runs P15 and T14

@@ -187,7 +187,11 @@ followed went 11,516, 3,383, 3,257, 920, 751, 685, 638, 625, 623, 621,
 and last pass, and ended with 5 violations. Its twelfth pass (84 to 49)
 ran on one thread for about half an hour (load average 1.0 on 15 cores).
 Its first antenna round (43 nets) started the router again at 1,712
-violations.
+violations and ended its 30 passes with 12 (236, 193, 106 and 95 after
+the first passes, 12 from the 22nd on). The second round (1 net) started
+at 112 violations and was at 35 after 4 passes at 19:10 UTC, 5 h 33 min
+into the ``make signoff``, when this record was committed; the stage, the
+later stages, the top's sign-off and the own checks had not finished.
 
 A count of the routed wires of T16's detailed route
 (``flow/diag/band_crossings.py``, on a copy of the database: nets with a

@@ -144,8 +144,9 @@ written, and its outcome is given in the last item below.
   (4,012 s; 488 of 818 guard diodes joined on Metal2), but the repair
   stage's reroute with Metal3 and Metal5 underated left 21 global-route
   cells one track over in the band's east column, and its detailed
-  route ended its 30 passes with 5 violations; the first antenna round
-  was still routing (49 violations after 8 passes) at 18:06 UTC. The
+  route ended its 30 passes with 5 violations, its first antenna round
+  (43 nets) with 12; the second round was still routing (35 violations
+  after 4 passes) at 19:10 UTC. The
   column is full because the merge's 768 capture and 768 `serial_word`
   flops spread over 1,400 um of the band, so the east partitions' dump
   words cross it (873 nets against about 870 tracks; the top's
@@ -206,8 +207,8 @@ Open, each with its figure in `signoff/pending` where it is a miss:
 - No `make signoff` of the flow after the release has finished. That of
   commit 8557b01 passed its partition (run P17: open on mutants alone,
   153 of 153 pin diodes) and had its top (run T16) still in the repair
-  stage's detailed route at 18:06 UTC, 5 violations left after 30
-  passes and an antenna round under way.
+  stage's detailed route at 19:10 UTC, 12 violations left after the
+  first antenna round's 30 passes and a second round under way.
 - The band's east column, at x = 2,110 um, is full: 873 nets cross
   about 870 tracks of Metal3 and Metal5 (run T16), since the merge's
   capture and `serial_word` registers spread over 1,400 um of the band
