@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Top: guard diodes at the gates that the partitions drive
-=====================================================
+========================================================
 
 A top wire from a partition output meets its driver only inside the
 partition, on whatever layers the partition's route took, so the gate at
