@@ -67,9 +67,9 @@ Each trial ran the top's global-route stage on run T14's tree database
    Trial  Placement                                        Aligned  Displacement  Global route                 Slack, hold (ns)
    =====  ===============================================  =======  ============  ===========================  ===============
    T14    at the gate's centre, PLACED (as run)            -        1.7 um avg    no overflow                  -0.15, -0.06
-   T15a   FIRM on an aligned spot of the adjacent rows,     804      1.4 um avg,   GRT-0116: 12 cells over by   -
+   T15a   FIRM on an aligned spot of the adjacent rows,    804      1.4 um avg,   GRT-0116: 12 cells over by   -
           other cells pushed aside                                  61.4 max      one track at x = 2110 um
-   T15b   free aligned spot within two rows first, else     805      1.2 um avg,   GRT-0116: 10 cells over by   -
+   T15b   free aligned spot within two rows first, else    805      1.2 um avg,   GRT-0116: 10 cells over by   -
           as T15a (353 on free sites)                               52.8 max      one track at x = 2117 um
    T15c   free aligned spot within two rows, else PLACED   354      0.3 um avg    no overflow                  -0.14, -0.07
           on the row above and legalised
