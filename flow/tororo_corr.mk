@@ -92,9 +92,14 @@ build/$(TOP)/5_2_route.odb: build/$(TOP)/5_1_grt.odb FORCE
 	    build/$(TOP)/5_1_grt.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) flow/$(TOP)/detail_route.tcl $(TOP_ROUTE) \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/detail_route.tcl
 
-build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb FORCE
+build/$(TOP)/5_2_route_slow.spef: build/$(TOP)/5_2_route.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_2_route_extract.log \
+	    build/$(TOP)/5_2_route.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$(TOP) STAGE=5_2_route $(OPENROAD) flow/scripts/extract.tcl
+
+build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb build/$(TOP)/5_2_route_slow.spef FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_3_eco.log \
-	    build/$(TOP)/5_2_route.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl $(TOP_ROUTE) \
+	    build/$(TOP)/5_2_route.odb build/$(TOP)/5_2_route_slow.spef build/$(TOP)/5_2_route_fast.spef $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl $(TOP_ROUTE) \
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco.tcl
 

@@ -30,6 +30,19 @@ if {![design_is_routed]} {
     error "route: unrouted nets remain"
 }
 
+# A SPEF reader takes NAME:N for a pin when an instance is also called
+# NAME, and drops the net's parasitics, so the trunk's nets are renamed
+# apart from their buffers before the extraction (flow/scripts/extract.tcl).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "route: $renamed nets renamed apart from their instances"
+
 # The blockages over the partitions only steered the router.
 source flow/tororo_corr/obstructions.tcl
 clear_obstructions

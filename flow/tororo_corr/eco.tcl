@@ -32,29 +32,32 @@ set clock_centre_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Timing
 # ----------------------------------------------------------------------------
-# A SPEF reader takes NAME:N for a pin when an instance is also called
-# NAME, and drops the net's parasitics, so the trunk's nets are renamed
-# apart from their buffers first.
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "eco: $renamed nets renamed apart from their instances"
-write_parasitics 5_2_route
-
-# The placement estimate goes first and the extraction over it, so that
-# the nets the repair makes are estimated and every other net is timed as
+# The extraction comes from a session of its own (flow/scripts/extract.tcl),
+# since extracting drops the router's patches from the open database, and
+# this stage keeps the routing of every net that it does not change. The
+# placement estimate goes first and the extraction over it, so that the
+# nets the repair makes are estimated and every other net is timed as
 # extracted.
 proc read_timing {mode} {
     read_mode $mode
     estimate_parasitics -placement
     read_parasitics 5_2_route {slow fast}
 }
+
+# Repairing marks nets for the global router, which needs its own state
+# first (a session without it crashed in GRouteDbCbk). Metal3 and Metal5
+# are underated in the band (see Global route below).
+foreach {layer adjustment} $route_adjustments {
+    if {$layer in {Metal3 Metal5}} {
+        set adjustment 0.0
+    }
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/tororo_corr/obstructions.tcl
+route_obstructions
+global_route -start_incremental
 
 set report $out_dir/5_3_eco.rpt
 # Named apart from the channel that clock_measure.tcl opens and closes at
@@ -66,6 +69,26 @@ foreach mode {shift func} {
     report_slack_summary $report_channel $mode
 }
 
+# A net's signature lists its pins with their cells' masters and places. A
+# net whose signature changes, or that is new, loses its wires.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                              [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures]
 set cells_before [llength [$block getInsts]]
 set masters {}
 foreach inst [$block getInsts] {
@@ -149,6 +172,11 @@ insertion_report $out_dir/5_3_eco_clock.rpt
 # timed and checked. In run T13 a fanout buffer of that tree came to drive
 # 331 fF in shift at sign-off, repaired in no stage. Both modes are
 # repaired, shift first.
+# The repair times the nets it makes from placement, and no global route
+# after it reads them again, so its buffers are sg13g2_buf_2 and up: an
+# sg13g2_buf_1 that a repair added for fanout came to drive 0.29 pF once
+# routed (run T10).
+set_dont_use sg13g2_buf_1
 read_timing shift
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
 read_timing func
@@ -193,78 +221,35 @@ set moved [legalise_new]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The top is routed again in full. An incremental route of only the
-# changed nets failed twice: with the partitions blocked it stopped on a
-# dump bit (GRT-0183, heap underflow), and without the blockages the
-# router read back wires that end on off-grid partition pins as diagonal
-# (DRT-1010). The blockages are those of the first global route.
+# Only the new and changed nets are routed again; every other net keeps the
+# detailed routing of the route stage. Run T16 routed the whole top again
+# here, with Metal3 and Metal5 underated: the band's east column, where 873
+# nets cross x = 2110 um on those two layers (flow/diag/band_crossings.py),
+# ended 21 global-route cells one track over, and the detailed router left
+# 5 violations after 30 passes and was still in its antenna rounds after
+# 3 h 50 min. The underating stays for the few nets routed here, since the
+# first route fills the band at the stock adjustments.
+#
+# The global router routes the new and changed nets. Wires are destroyed
+# only after it ends: a net whose wire is destroyed before is marked for
+# it and routed again in full with the others' usage in place.
+global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt
+
+set after [net_signatures]
+set changed 0
 foreach net [$block getNets] {
-    if {![$net isSpecial]} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        $net clearGuides
+        incr changed
     }
 }
-puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved placed anew"
-
-source flow/tororo_corr/obstructions.tcl
-route_obstructions
-
-# The band's horizontal capacity beside the east necks is Metal3 and
-# Metal5 alone: about 870 tracks across its 196 um at their derate of
-# 0.05, which the first global route fills. 873 nets crossed x = 2110 um
-# in run T15's detailed route (862 in run T14's), and with the repair's
-# cells this reroute ended one track over in 41 cells of that column
-# (GRT-0116, run T15). It takes those two layers underated.
-foreach {layer adjustment} $route_adjustments {
-    if {$layer in {Metal3 Metal5}} {
-        set adjustment 0.0
-    }
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations 100 \
-    -congestion_report_file $out_dir/5_3_eco_congestion.rpt
-
-# The first repair estimated its new nets from placement, and one of its
-# fanout buffers came to drive 0.2 pF once the reroute took the net round
-# the band's centre. A second repair on the global route's parasitics
-# catches such nets before detailed routing.
-proc read_routed {mode} {
-    read_mode $mode
-    estimate_parasitics -global_routing
-}
-
-global_route -start_incremental
-puts $report_channel ""
-puts $report_channel "Slack at the new global route, before its repair (ns)"
-foreach mode {shift func} {
-    read_routed $mode
-    report_slack_summary $report_channel $mode
-}
-set cells_routed [llength [$block getInsts]]
-read_routed shift
-repair_design -slew_margin $eco_slew_margin -cap_margin 20
-read_routed func
-repair_design -slew_margin $eco_slew_margin -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
-read_routed shift
-repair_timing -hold -hold_margin $eco_hold_margin
-read_routed func
-set moved_routed [legalise_new]
-global_route -end_incremental -congestion_report_file $out_dir/5_3_eco_congestion.rpt
-puts "eco: [expr {[llength [$block getInsts]] - $cells_routed}] cells added at global route, $moved_routed placed anew"
-
-puts $report_channel ""
-puts $report_channel "Slack at the new global route, after its repair (ns)"
-foreach mode {shift func} {
-    read_routed $mode
-    report_slack_summary $report_channel $mode
-}
-
-repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved placed anew, $changed nets routed again"
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -289,8 +274,9 @@ if {![design_is_routed -verbose]} {
 clear_obstructions
 
 puts $report_channel ""
-puts $report_channel "Cells added on the extracted database: [expr {$cells_after - $cells_before}]"
-puts $report_channel "Cells added at the new global route: [expr {[llength [$block getInsts]] - $cells_routed}]"
+puts $report_channel "Cells added: [expr {$cells_after - $cells_before}]"
+puts $report_channel "Cells placed anew: $moved"
+puts $report_channel "Nets changed and routed again: $changed"
 close $report_channel
 
 global_connect
