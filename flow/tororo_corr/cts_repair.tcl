@@ -13,7 +13,10 @@ set_routing_layers -signal [join $signal_layers -]
 # Functional mode, slow and fast corners
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+# The same slew and capacitance margins as the routed repair stage
+# (flow/tororo_corr/eco.tcl), so that it finds only what the extraction
+# adds to the estimate, not what this stage left inside the limits.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100
 
 # The partitions' outputs change as early as their minimum budget lets
