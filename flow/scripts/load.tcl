@@ -102,13 +102,9 @@ proc save_checkpoint {name} {
 # Timing setup
 # ----------------------------------------------------------------------------
 proc read_mode {mode} {
-    global design clock_wire_layer signal_wire_rc
+    global design clock_wire_layer
     read_sdc flow/sdc/${design}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    if {[info exists signal_wire_rc]} {
-        lassign $signal_wire_rc resistance capacitance
-        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-    }
     if {[info exists clock_wire_layer]} {
         set_wire_rc -clock -layer $clock_wire_layer
     }

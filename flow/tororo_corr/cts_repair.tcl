@@ -12,11 +12,18 @@ set_routing_layers -signal [join $signal_layers -]
 # ----------------------------------------------------------------------------
 # Functional mode, slow and fast corners
 # ----------------------------------------------------------------------------
+# Slews and capacitances are repaired on signal wires of the calibrated
+# capacitance (signal_wire_rc, flow/tororo_corr/settings.tcl) and with the
+# same margins as the routed repair stage (flow/tororo_corr/eco.tcl), so
+# that the long nets of the band are sized and buffered before routing,
+# and the routed repair finds only what the extraction adds. Timing is
+# then repaired on the platform's wires again, as every other stage does.
+lassign $signal_wire_rc resistance capacitance
+set_wire_rc -signal -resistance $resistance -capacitance $capacitance
 estimate_parasitics -placement
-# The same slew and capacitance margins as the routed repair stage
-# (flow/tororo_corr/eco.tcl), so that it finds only what the extraction
-# adds to the estimate, not what this stage left inside the limits.
 repair_design -slew_margin 30 -cap_margin 20
+read_mode func
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # The partitions' outputs change as early as their minimum budget lets

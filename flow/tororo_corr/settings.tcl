@@ -60,10 +60,11 @@ set clock_pin_layer     Metal4
 # extracted database read them 0.16 ns early and the partition pins 0.06 ns
 # early, 0.008 ns under the window.
 set clock_wire_layer    Metal3
-# Signal wires are estimated at the platform's 2.07 ohm/mm and its
-# 0.173 fF/um scaled by 1.37, the median ratio of extracted to estimated
-# wire capacitance over the 1,789 nets longer than 200 um of run T16's
-# routed top (10th percentile 0.92, 90th 1.62). At the platform's figure
+# The repair of slews and capacitances after the tree estimates signal
+# wires at the platform's 2.07 ohm/mm and its 0.173 fF/um scaled by 1.37,
+# the median ratio of extracted to estimated wire capacitance over the
+# 1,789 nets longer than 200 um of run T16's routed top (10th percentile
+# 0.92, 90th 1.62). At the platform's figure
 # the repairs before routing left 37 drivers over their 0.3 or 0.6 pF
 # limit once extracted (up to 0.419 pF, the band's long configuration and
 # sample nets), and the routed repair stage then resized or buffered 251
