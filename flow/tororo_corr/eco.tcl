@@ -15,7 +15,16 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 set eco_slew_margin     30
 set eco_setup_margin    0.05
-set eco_hold_margin     0.05
+# The hold margin is the last hold stage's (flow/tororo_corr/eco_hold.tcl),
+# with which run T14 read +0.038 ns of hold at sign-off. At 0.05 ns this
+# stage also buffered dozens of the merge's capture registers, whose dump
+# bits already held by 0.04 to 0.05 ns, beside the east partitions' pins in
+# the band's full column, and the detailed router then worked there on
+# about one thread for hours (trial T16b: 116 hold buffers, 278 nets
+# routed again, 394 violations after 5 passes). At 0.04 ns the same
+# database took 42 hold buffers, and the router reached no violations in
+# 5 passes (trial T16d).
+set eco_hold_margin     0.04
 set eco_thread_count    8
 
 # clock_flat_offset is how much later flat timing reads the insertion

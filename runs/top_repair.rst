@@ -1,0 +1,116 @@
+Top: the routed repair stage
+============================
+
+The top's repair stage (``flow/tororo_corr/eco.tcl``) centres the clock
+insertion and repairs slews, capacitances, setup and hold on the routed
+and extracted database. Up to commit 8557b01 it then routed the whole top
+again. This record follows it from run T16 (the top guard-diode record,
+section 6) to the stage that routes again only the nets it changes.
+
+1. Reading of run T16's repair stage
+------------------------------------
+
+Run T16's repair stage added 220 cells on the extracted database
+(``repair_design`` with 30% slew and 20% capacitance margins: 82 slew, 4
+fanout and 55 capacitance violations, 74 cells resized, 32 buffers in 67
+nets; 186 and 1 hold buffers at 0.05 ns of margin) and 72 more at its new
+global route. Rerouting every net then overflowed the band's east column
+(21 global-route cells one track over) and the detailed router took
+3 h 50 min without finishing (the top guard-diode record, section 6).
+
+2. Trial T16a: only the changed nets routed again
+-------------------------------------------------
+
+Commit eddaed7 keeps the route stage's detailed routing and routes again
+only the nets whose pins, cells or places the repair changes, as the
+later hold stage already did (``global_route -start_incremental`` before
+the repair, ``-end_incremental`` after the legalisation, wires destroyed
+only on the changed nets). The route stage renames the trunk's nets and
+its extraction runs in a session of its own (``make`` target
+``5_2_route_slow.spef``), so that the repair reads the routing with the
+router's patches intact. Trial T16a ran the new stage in a scratch folder
+on run T16's routed database (nets renamed by the same loop) and T16's
+extraction.
+
+The repair added the same 220 cells, placed 298 anew and routed 670 nets
+again. The global route ended without an overflow report. The detailed
+router's passes went:
+
+.. code-block:: text
+
+   pass         0      1      2     3     4     5     6     7
+   violations   6,287  2,525  2,321 995   904   816   809   792
+
+Passes 0 to 2 took 1.9, 1.3 and 0.9 minutes; passes 3 to 7 took 7.0,
+5.2, 4.7, 5.9 and 3.0 minutes, with CPU time 1.1 to 1.6 times the
+elapsed time, that is on about one of its eight threads. The trial was
+stopped in pass 8, 37 minutes into the stage. A list of the 670 nets written
+after the legalisation (a copy of the stage in a second scratch folder
+that stops there) sorts them so:
+
+.. code-block:: text
+
+   resized or moved cells only      251 nets   117 mm of half-perimeter
+   around a new hold buffer         377 nets    31 mm (145 of them dump bits at a partition pin)
+   around a new repair buffer        42 nets    18 mm
+
+The long ones are the band's configuration, sample and dump-address nets
+(``cfg_target``, ``cfg_addr``, ``smp_pair``, ``prd_phase``, ``smp_data``
+and the placement's buffers on them, up to 2.1 mm). Their drivers were
+resized because the extraction reads their wires much heavier than the
+placement estimate on which the repairs before routing sized them. On
+T16's routed database, functional mode at the slow corner, without
+margins: 37 drivers over their 0.3 or 0.6 pF limit (worst
+``cfg_target[1]`` at 0.419 pF), 6 slew and 5 fanout violations. For the
+1,789 signal nets longer than 200 um, extracted over estimated wire
+capacitance:
+
+.. code-block:: text
+
+   ratio                 median 1.37   10th percentile 0.92   90th percentile 1.62
+   cfg_target[1] Q       estimate 0.2247 pF   extracted 0.3450 pF
+   smp_pair[0] Q         estimate 0.2291 pF   extracted 0.3423 pF
+   place4967 X           estimate 0.2084 pF   extracted 0.3510 pF
+
+(wire capacitance only; ``report_net`` at the slow corner, placement
+estimate with the platform's 0.173 fF/um, then the route stage's SPEF.)
+
+3. Trial T16c: calibrated wires in every stage
+----------------------------------------------
+
+Commit ee567dc estimated the top's signal wires at 1.37 times the
+platform's capacitance in every stage and gave the repair after the tree
+the routed repair's margins. Trial T16c ran the top from synthesis in a
+scratch folder on run P17's partition. Its placement repair and tree came
+out different throughout: at the tree stage 12,714 of its 14,531 cells
+stood elsewhere than in T16, with 842 tree buffers (764), 1,031 hold
+buffers (1,266) and 102 ``sg13g2_buf_8`` repair buffers (15); slack on
+placement estimates -0.06 ns setup and -0.07 ns hold. Its global route
+reported disabling a clock net's non-default rule to reduce congestion
+(GRT-0273) 8 minutes in, that is it was in its overflow iterations, and
+was stopped after 16 minutes. (The message of commit cf90654 says "over
+20 minutes"; 16 is the figure.) A ``make signoff`` of commit ee567dc had
+started and was stopped in its partition stages.
+
+4. Trial T16b: calibrated wires in the repair after the tree only
+-----------------------------------------------------------------
+
+Commit cf90654 keeps the platform's wires everywhere but in the slew and
+capacitance repair after the tree, which estimates on the calibrated
+wires (``signal_wire_rc`` in the top's settings) with the routed repair's
+margins; timing repair after it is on the platform's wires as before.
+Trial T16b ran that stage and the global route in a scratch folder on run
+T16's tree database:
+
+.. code-block:: text
+
+   repair after the tree: 63 slew, 82 capacitance violations; 52 cells resized, 94 buffers in 86 nets
+   hold buffers: 1,285
+   slack after the tree (placement estimate): setup +0.14 ns, hold -0.09 ns (T16: the same)
+   global route: no overflow; 32 antenna violations, 35 jumpers on 30 nets, 3 diodes
+   slack at global route: setup -0.01 ns, TNS -0.01 ns, hold -0.03 ns (T16: -0.03, -0.06, -0.02)
+   capacitance at global route: prd_phase[10] 0.31 pF against 0.30 (T16: none)
+
+The trial went on to the detailed route in its scratch folder; the
+``make signoff`` of commit cf90654 (runs P18 and T17) started at
+20:13 UTC.
