@@ -107,10 +107,30 @@ figure.
    T15e  tororo_corr   Free aligned spots within five    global route  +0.02     0         -0.01      0         -      -            top_guard_diodes
                        rows (trial on T15, detailed
                        route too)
-   T16   tororo_corr   T15 with the repair reroute       repair        -         -         -          yes       12     -            top_guard_diodes
+   T16   tororo_corr   T15 with the repair reroute       repair        -         -         -          yes       35     -            top_guard_diodes
                        underated, make signoff of        detailed
                        commit 8557b01, on P17            route
-                                                         (running)
+                                                         (stopped)
+   T16a  tororo_corr   T16's route; the repair routes    repair        -         -         -          0         792    -            top_repair
+                       only the changed nets (trial)     detailed
+                                                         route
+                                                         (stopped)
+   T16c  tororo_corr   Calibrated signal wires in every  global route  -         -         -          yes       -      -            top_repair
+                       stage, commit ee567dc (trial)     (stopped)
+   T16b  tororo_corr   Calibrated wires in the repair    repair        +0.182    0         -0.086     0         394    -            top_repair
+                       after the tree, commit cf90654    detailed
+                       (trial)                           route
+                                                         (stopped)
+   T16e  tororo_corr   T16b, every net routed again on   repair        +0.182    0         -0.086     0         441    -            top_repair
+                       kept guides (trial)               detailed
+                                                         route
+                                                         (stopped)
+   T16f  tororo_corr   T16e with hold margin 0.04        repair        +0.182    0         -0.086     0         308    -            top_repair
+                       (trial)                           detailed
+                                                         route
+                                                         (stopped)
+   T16d  tororo_corr   T16b with hold margin 0.04,       final         +0.168    0         +0.017     0         0      -            top_repair
+                       commit 099fd87 (trial)            (extracted)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -148,8 +168,16 @@ as commit 99644e5) from a clean checkout on an empty build folder. The
 partition's sign-off was OPEN on its mutant draw alone; the top's repair
 stage left 21 global-route cells one track over in the band's east
 column and 5 routing violations after its 30 passes, 12 after its first
-antenna round's, and was in its second antenna round when the table was
-written.
+antenna round's, and was at 35 in its second antenna round when the
+session that ran it ended; the run did not finish.
+
+Trials T16a to T16f ran the top's stages in scratch folders: T16a on
+T16's routed database, T16c from synthesis on P17's partition, T16b from
+T16's tree database through the detailed route, and T16d to T16f on
+T16b's routed database. The repair stage's figures are those extracted
+before its repair; T16d's are those of its final database, after the
+resizing, hold and final stages. ``make signoff`` runs of commits ee567dc
+and cf90654 were started and stopped (the top repair record, section 4).
 
 The make signoff of commit edbfc66
 from a clean checkout on an empty build folder repeated runs P15 and T14

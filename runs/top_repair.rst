@@ -111,6 +111,56 @@ T16's tree database:
    slack at global route: setup -0.01 ns, TNS -0.01 ns, hold -0.03 ns (T16: -0.03, -0.06, -0.02)
    capacitance at global route: prd_phase[10] 0.31 pF against 0.30 (T16: none)
 
-The trial went on to the detailed route in its scratch folder; the
-``make signoff`` of commit cf90654 (runs P18 and T17) started at
-20:13 UTC.
+The trial went on in its scratch folder. Its detailed route ended
+without violations after 5 passes and two antenna rounds (7,871, 2,670,
+2,417, 212, 45, 0; 1,626 to 0; 29 to 0), and its repair stage, the
+commit's incremental one, found before repair (extracted, ns):
+
+.. code-block:: text
+
+   func  slow  setup  0.182   hold -0.001 (2 failing)
+   func  fast  setup  1.982   hold -0.086 (8 failing, TNS -0.279)
+   shift fast  setup 23.804   hold -0.063 (8 failing, TNS -0.199)
+
+It resized 8 cells, inserted 12 buffers in 35 nets and 116 hold buffers,
+and routed 278 nets again. The detailed router went 3,844, 1,747, 1,569,
+455 and 394 violations in its first 5 passes (7.6 minutes each from the
+fourth on), about one thread busy, and the trial was stopped there. A
+``make signoff`` of commit cf90654 started at 20:13 UTC repeated the trial
+exactly (the same violation counts in every pass of its detailed route
+and of its repair stage) and was stopped in the repair stage's eighth
+pass (284 violations); one of commit ee567dc, started at 19:55 UTC, was
+stopped in its partition stages.
+
+5. Trials T16d to T16f: the repair's hold margin
+------------------------------------------------
+
+A second copy of the repair stage on T16b's database, stopped after two
+detailed-route passes, wrote the router's markers: 1,569. Counted by
+50 um squares of their lower-left corners, nine of the fifteen fullest
+squares lie between x = 2,000 and 2,150 um and y = 1,100 and 1,300 um,
+the band's east column beside the east partitions' dump pins, and hold
+527 markers between them; the markers' sources name a dump bit 419 times,
+more than any other bus. (The marker file was removed with the folder's
+later trial; the counts are those printed when it was read.) Timing of T16b's routed database with the repair's clock
+centring applied, functional mode: 123 endpoints read a hold slack of
+0.05 ns or less (two digits), 82 of them the merge's capture registers,
+which all but 5 read 0.03 to 0.05 ns (76 of them 0.04 or 0.05 ns). The
+repair's 0.05 ns margin thus buffered capture registers that already
+held, beside the pins in the full column. The last hold stage
+(``flow/tororo_corr/eco_hold.tcl``) repairs with 0.04 ns, and run T14
+read +0.038 ns of hold at sign-off after it.
+
+.. code-block:: text
+
+   trial  hold margin  router on                          hold buffers  nets routed again  violations by pass
+   T16b   0.05 ns      changed nets, others' wires kept   116           278                3,844 1,747 1,569 455 394 (stopped)
+   T16e   0.05 ns      all nets, route stage's guides     116           278 (globally)     8,693 3,208 2,880 882 640 538 441 (stopped)
+   T16f   0.04 ns      all nets, route stage's guides     42            130 (globally)     8,056 2,534 2,336 308 (stopped)
+   T16d   0.04 ns      changed nets, others' wires kept   42            130                2,291 1,105 1,068 75 0; antenna round 90 3 1 0
+
+Trial T16d's repair stage ended in 11 minutes with no routing or
+antenna violations (54 cells added, 63 placed anew). Routing every net
+again on the kept guides gained nothing at either margin, and T16f was
+stopped once T16d had ended. Commit 099fd87 sets the repair's hold margin
+to 0.04 ns and keeps the incremental route.
