@@ -160,7 +160,24 @@ read +0.038 ns of hold at sign-off after it.
    T16d   0.04 ns      changed nets, others' wires kept   42            130                2,291 1,105 1,068 75 0; antenna round 90 3 1 0
 
 Trial T16d's repair stage ended in 11 minutes with no routing or
-antenna violations (54 cells added, 63 placed anew). Routing every net
+antenna violations (54 cells added, 63 placed anew). Its later stages, run
+in the same scratch folder by the committed scripts, ended in 13 minutes
+in all: the resizing stage resized no cell (its router checked the
+unchanged database from 531 violations to none in 5 passes), the hold
+stage added 5 cells and routed 10 nets again (513 violations to none, an
+antenna round of 3 to none), and the final database reads, extracted:
+
+.. code-block:: text
+
+   shift  slow  setup 16.937  hold 0.054
+   shift  fast  setup 23.799  hold 0.017
+   func   slow  setup  0.168  hold 0.054
+   func   fast  setup  1.976  hold 0.041
+   clock: both levels 4.505 to 5.091 ns (window 4.40 to 5.10), skew 0.587 ns
+   guard_diodes: 472 of 818 joined on Metal2, 301 on Metal3, 31 on Metal4, 14 on Metal5 (FAIL 417 problems)
+
+(the stage reports and ``tests/guard_diodes.py`` on the final database;
+sign-off was not run on the trial.) Routing every net
 again on the kept guides gained nothing at either margin, and T16f was
 stopped once T16d had ended. Commit 099fd87 sets the repair's hold margin
 to 0.04 ns and keeps the incremental route.
