@@ -161,7 +161,7 @@ read +0.038 ns of hold at sign-off after it.
 
 Trial T16d's repair stage ended in 11 minutes with no routing or
 antenna violations (54 cells added, 63 placed anew). Its later stages, run
-in the same scratch folder by the committed scripts, ended in 13 minutes
+in the same scratch folder by the committed scripts, ended in 11 minutes
 in all: the resizing stage resized no cell (its router checked the
 unchanged database from 531 violations to none in 5 passes), the hold
 stage added 5 cells and routed 10 nets again (513 violations to none, an
