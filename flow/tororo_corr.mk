@@ -125,9 +125,20 @@ build/$(TOP)/5_5_hold.odb: build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.
 	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_hold.tcl $(TOP_ROUTE) flow/scripts/reports.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_hold.tcl
 
-build/$(TOP)/6_final.odb: build/$(TOP)/5_5_hold.odb FORCE
+build/$(TOP)/5_5_hold_slow.spef: build/$(TOP)/5_5_hold.odb FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_5_hold_extract.log \
+	    build/$(TOP)/5_5_hold.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) flow/scripts/extract.tcl \
+	    -- env DESIGN=$(TOP) STAGE=5_5_hold $(OPENROAD) flow/scripts/extract.tcl
+
+build/$(TOP)/5_6_fanout.odb: build/$(TOP)/5_5_hold.odb build/$(TOP)/5_5_hold_slow.spef FORCE
+	@$(STAGE) $@ build/$(TOP)/logs/5_6_fanout.log \
+	    build/$(TOP)/5_5_hold.odb build/$(TOP)/5_5_hold_slow.spef build/$(TOP)/5_5_hold_fast.spef \
+	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_fanout.tcl $(TOP_ROUTE) flow/scripts/reports.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_fanout.tcl
+
+build/$(TOP)/6_final.odb: build/$(TOP)/5_6_fanout.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/6_final.log \
-	    build/$(TOP)/5_5_hold.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
+	    build/$(TOP)/5_6_fanout.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/final.tcl \
 	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/final.tcl
 
@@ -156,7 +167,7 @@ place-top: build/$(TOP)/3_place.odb build/$(TOP)/3_place.png
 
 cts-top: build/$(TOP)/4_cts.odb
 
-route-top: build/$(TOP)/5_5_hold.odb
+route-top: build/$(TOP)/5_6_fanout.odb
 
 final-top: build/$(TOP)/6_final.gds build/$(TOP)/6_final.png
 

@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/reports.tcl
-load_checkpoint 5_5_hold {slow fast}
+load_checkpoint 5_6_fanout {slow fast}
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------

@@ -151,8 +151,21 @@ written, and its outcome is given in the last item below.
   flops spread over 1,400 um of the band, so the east partitions' dump
   words cross it (873 nets against about 870 tracks; the top's
   guard-diode record, section 6). Its later stages, the top's sign-off
-  and the own checks had not run. No `make signoff` of the current flow
-  has finished, and Release 1.0 stays the last one that has.
+  and the own checks had not run, and the run was stopped.
+- The top's repair stage (commits eddaed7 to 099fd87; *Top: the routed
+  repair stage*): it routes again only the nets that its repair changes,
+  on the route stage's routing, instead of the whole top; the repair
+  after the tree sizes and buffers the band's long nets on signal wires
+  calibrated to the extraction (1.37 times the platform's capacitance,
+  the median over run T16's 1,789 nets longer than 200 um) with the
+  routed repair's margins; and the routed repair's hold margin is
+  0.04 ns, the last hold stage's, since at 0.05 ns it buffered dozens of
+  the merge's capture registers that already held, inside the full
+  column, and the router stalled there. Trials T16b and T16d ran the
+  top so from run T16's tree database to a final database in scratch
+  folders: the detailed route clean in 5 passes, the repair stage in
+  11 minutes (42 hold buffers, no routing or antenna violations), the
+  later stages in 11 more, setup +0.168 ns and hold +0.017 ns extracted.
 
 ## RTL freeze and outlines
 
@@ -259,7 +272,7 @@ changes.
 | `make ci` | The test command: sign-off `lock,design,bench,coverage,mutants` of the top, the four-state reset check, the partition flow through placement, `signoff run --early` on both levels, the top's floorplan check, and the partition's floorplan and scan check |
 | `make place-part`, `make place-top` | Synthesis to detailed placement of one level |
 | `make cts-part`, `make route-part`, `make final-part` | Clock tree, routing and GDS of the partition |
-| `make route-top`, `make final-top` | Clock tree, routing, the repair, resizing and hold stages on the routed database, and the assembled GDS of the top |
+| `make route-top`, `make final-top` | Clock tree, routing, the repair, resizing, hold and fanout stages on the routed database, and the assembled GDS of the top |
 | `make checks` | Four-state reset simulation, scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), the partition's pin diodes on its routed database (`make check-pin-diodes`), and the top's guard diodes on its routed database (`make check-guard-diodes`) |
 | `make check-part`, `make check-part-final`, `make check-top-floorplan` | Floorplan, utilization and scan targets of the placed and routed partition, and of the top's floorplan |
 | `make views`, `make pin-tables` | Hand-off views of both levels from the final databases, and the pin tables |
