@@ -181,3 +181,70 @@ sign-off was not run on the trial.) Routing every net
 again on the kept guides gained nothing at either margin, and T16f was
 stopped once T16d had ended. Commit 099fd87 sets the repair's hold margin
 to 0.04 ns and keeps the incremental route.
+
+6. Runs P18 and T17: the ``make signoff`` of commit 099fd87
+------------------------------------------------------------
+
+Runs P18 and T17 are the ``make signoff`` of commit 099fd87 from a clean
+checkout on an empty build folder, started at 21:44 UTC. The partition,
+run P18, repeated run P17 exactly (``SIGNOFF OPEN corr_part (not signed
+off): 28 passed; open: mutants``; setup +0.021562 ns, hold +0.054 ns,
+23.592 mW). The top, run T17, repeated trials T16b and T16d stage by stage
+(the same router counts in every pass, the same cells added). Its stages
+took, in seconds:
+
+.. code-block:: text
+
+   synthesis to tree  99    global route 176    detailed route 1,933    repair 604
+   resizing 202       hold 379                  final 17                GDS 6
+
+Extracted slack of its final database (``6_final_timing.rpt``): setup
++0.168 ns (func, slow), hold +0.017 ns (shift, fast), +0.041 ns (func,
+fast); clock insertion through both levels 4.505 to 5.091 ns, skew
+0.587 ns (window 4.40 to 5.10 ns, limit 0.70 ns).
+
+Sign-off of the top, within the ``make signoff``, read ``SIGNOFF FAIL
+tororo_corr (not signed off): 28 passed; failed: electrical; open:
+levels`` (DRC passing in 1,566 s; setup +0.1673 ns, hold +0.0393 ns,
+116.23 mW in its figures). The electrical check failed on one pin, in
+both modes at all three corners:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 199 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clock_east_4_3_flops/X 16 (at most 8)
+
+The tree builder gave the root buffer of the tree below the tap
+``clock_east_4_3_flops`` (63 sinks, an H-tree of two levels) sixteen
+``sg13g2_buf_8`` to drive. The tree stage's report lists it
+(``4_cts_timing.rpt``, max fanout), and run T16's tree database has the
+same net with the same sixteen loads; no run since Release 1.0 had reached
+sign-off to show it. The repairs after the tree leave clock nets alone.
+
+7. Trial T17a and run T18: the fanout stage
+-------------------------------------------
+
+Commit 95a5005 adds a routed stage after the hold stage,
+``flow/tororo_corr/eco_fanout.tcl`` (``5_6_fanout.odb``, on the hold
+stage's extraction): each driver that ``report_check_types -max_fanout``
+lists gets a copy of itself, fed from the same input, which takes the
+loads on one side along the longer side of their spread; the copy alone
+is placed, and the nets that it changes are routed again. Trial T17a ran
+it in a scratch folder on T17's hold database:
+
+.. code-block:: text
+
+   clkbuf_0_clock_east_4_3_flops (sg13g2_buf_8) drives 16, limit 8: split in 2
+     clkbuf_0_clock_east_4_3_flops_split1 drives 8, clkbuf_0_clock_east_4_3_flops keeps 8
+   cells added 1, nets routed again 3, router 397, 337, 337, 0 violations, no antenna violation
+   slack before and after (hold stage's extraction, new nets estimated): setup +0.168 and +0.170 ns (func, slow),
+   hold +0.041 and +0.040 ns (fast)
+
+Run T18 is a ``make signoff`` of commit 95a5005 on a copy of T17's build
+folder, started at 23:26 UTC: by the stages' digests it rebuilt only the
+hold stage's extraction, the new stage and those after it (the new stage
+in 374 s), and ran both sign-offs and the own checks again. It is not a
+run from a clean checkout on an empty build folder. Its final database
+reads setup +0.169 ns (func, slow) and hold +0.016 ns (shift, fast),
++0.039 ns (func, fast), extracted; clock insertion 4.505 to 5.091 ns, skew
+0.587 ns.
