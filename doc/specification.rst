@@ -347,7 +347,8 @@ notes*, section 4).
 .. figure:: ../runs/pictures/top_route.png
    :width: 60%
 
-   The routed top level of run T14 with its four partitions.
+   The routed top level of run T18 with its four partitions (picture of the
+   final database by ``flow/scripts/picture.py``).
 
 8. Clock, reset and scan
 ========================

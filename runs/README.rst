@@ -131,6 +131,15 @@ figure.
                                                          (stopped)
    T16d  tororo_corr   T16b with hold margin 0.04,       final         +0.168    0         +0.017     0         0      -            top_repair
                        commit 099fd87 (trial)            (extracted)
+   P18   corr_part     P17's flow, make signoff of       sign-off      +0.022    0         +0.054     0         0      1,063,825    top_repair
+                       commit 099fd87
+   T17   tororo_corr   T16b and T16d, make signoff of    sign-off      +0.167    0         +0.039     0         0      -            top_repair
+                       commit 099fd87, on P18
+   T17a  tororo_corr   Fanout stage on T17's hold        fanout stage  +0.170    0         +0.040     0         0      -            top_repair
+                       database (trial)
+   T18   tororo_corr   T17 with the fanout stage, make   sign-off      +0.169    0         +0.039     0         0      -            top_repair
+                       signoff of commit 95a5005 on a
+                       copy of T17's folder
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -179,6 +188,17 @@ before its repair; T16d's are those of its final database, after the
 resizing, hold and final stages. ``make signoff`` runs of commits ee567dc
 and cf90654 were started and stopped (the top repair record, section 4).
 
+Runs P18 and T17 are the ``make signoff`` of commit 099fd87 from a clean
+checkout on an empty build folder (2 h 0 min): the partition repeated
+run P17, the top failed sign-off's electrical check on one clock
+buffer's fanout. Trial T17a ran the new fanout stage on T17's hold
+database in a scratch folder. Run T18 is the ``make signoff`` of commit
+95a5005 on a copy of T17's build folder, which rebuilt only the top's
+stages from the fanout stage on and ran both sign-offs and the own checks
+again; it is not a run from a clean checkout. Sign-off slacks of T17 and
+T18 are those of the sign-off figures (setup 0.1673 and 0.16859 ns, hold
+0.039349 and 0.03864 ns).
+
 The make signoff of commit edbfc66
 from a clean checkout on an empty build folder repeated runs P15 and T14
 exactly (every sign-off figure and own check the same).
@@ -198,4 +218,6 @@ the first outline, whose clock latency did not include the partition's
 tree, and its global routing overflowed at the band centre, where the four
 partition necks meet. It was stopped and is not carried further.
 
-The pictures of the placed and routed layouts are in ``pictures/``.
+The pictures of the placed and routed layouts are in ``pictures/``: the
+routed ones (``top_route.png``, ``corr_part_route.png``) are those of runs
+T18 and P18, drawn by ``flow/scripts/picture.py`` from the final databases.

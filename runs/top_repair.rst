@@ -248,3 +248,41 @@ run from a clean checkout on an empty build folder. Its final database
 reads setup +0.169 ns (func, slow) and hold +0.016 ns (shift, fast),
 +0.039 ns (func, fast), extracted; clock insertion 4.505 to 5.091 ns, skew
 0.587 ns.
+
+Its sign-off and own checks, lines of the excerpt in
+``runs/make_signoff_95a5005_copy.txt`` (the figures line of the top cut to
+three of its fields):
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_part (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  electrical   19 of 19 items passed, 145 s
+   PASS  drc          3 of 3 items passed, 1463 s
+   figures: ... power_mw=116.24 period_ns=8.33 setup_slack_ns=0.16859 hold_slack_ns=0.03864 ...
+   SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+   fourstate: PASS
+   check_floorplan: 8 passed, 0 failed
+   pin_diodes: PASS 153 input pins
+   guard_diodes: FAIL 417 problems on 818 inputs
+   scan_shift: PASS corr_part 6_final
+   scan_shift: PASS tororo_corr 6_final
+   flat_timing: budget func  slow   2848 port checks, 0 worse than budget, 0 untimed
+   flat_timing: PASS 6_final func slow
+   flat_timing: budget func  fast   2848 port checks, 0 worse than budget, 0 untimed
+   flat_timing: PASS 6_final func fast
+   flat_timing: budget shift slow   2856 port checks, 0 worse than budget, 0 untimed
+   flat_timing: PASS 6_final shift slow
+   flat_timing: budget shift fast   2856 port checks, 0 worse than budget, 0 untimed
+   flat_timing: PASS 6_final shift fast
+   clock_tree: 16118 sinks, insertion min 4.468 max 5.055 mean 4.825 ns, skew 0.586 ns
+   clock_tree: PASS 6_final slow
+
+Flat timing's worst paths are setup 0.022 ns (func, slow) and hold
+0.034 ns (func and shift, fast); 472 of the 818 guard diodes are joined
+on Metal2 (pending).
+
+The top is OPEN on ``levels`` alone, which follows the partition's
+mutant draw; the guard-diode check is the one own check that fails, as
+in T17. A ``make signoff`` of commit d59b1a5 (flow files as 95a5005) from
+a clean checkout on an empty build folder was started at 23:40 UTC and
+had not finished when this record was committed.

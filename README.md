@@ -10,25 +10,26 @@ and 16 SRAM macros.
 
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
-**Status: not signed off.** Both levels are routed at full size, with GDS,
-and were rebuilt and checked by the Release 1.0 `make signoff` from a
-clean checkout of commit edbfc66 on an empty build folder (runs P15 and
-T14; Release 1.0 below). The top passes every sign-off check but
-`levels`, which is open because the partition is OPEN on its mutant draw
-alone (25 of 30 caught, bar 85%), which no port test can raise
-(*Tororo-CORR verification*, section 6). Of the project's own checks, the
-four-state reset, floorplan, scan shift, flat timing (every partition port
-budget met in all four contexts, both modes, both corners) and clock
-insertion and skew checks pass there; the pin-diode check fails on 43 of
-the partition's 153 input pins. After the release, the partition's pin
-diodes were joined on their pins' layers (run P16, 153 of 153) and the
-top's guard diodes moved beside their gates (run T15), but that rebuild
-has not finished a `make signoff` yet: the one started on commit 8557b01
-gave the same partition verdict with all 153 pin diodes joined (run
-P17), while its top (run T16) was still in the repair stage's detailed
-route when this was written, slowed by a full column of the band (see
-*After Release 1.0*). Every open item is in `signoff/pending` with its
-figure and cause.
+**Status: not signed off.** Both levels are routed at full size, with GDS.
+The latest `make signoff` from a clean checkout on an empty build folder
+to finish is that of commit 099fd87 (runs P18 and T17, *After Release
+1.0*): the partition is `SIGNOFF OPEN` on its mutant draw alone (25 of 30
+caught, bar 85%), which no port test can raise (*Tororo-CORR
+verification*, section 6), and the top `SIGNOFF FAIL` on one clock
+buffer driving 16 buffers against a fanout limit of 8, with `levels`
+open on the partition. The fanout stage added after it (commit 95a5005)
+repairs that buffer on the routed database: run T18, a `make signoff` of
+that commit on a copy of T17's build folder (not a clean one), gave
+`SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels`.
+Of the project's own checks, the four-state reset, floorplan, pin-diode
+(153 of 153), scan shift, flat timing (every partition port budget met
+in all four contexts, both modes, both corners) and clock insertion and
+skew checks pass in both T17 and T18; the guard-diode check fails (472
+of 818 joined on Metal2), pending with three attempts. A `make signoff`
+of the current flow from a clean checkout was started at 23:40 UTC on
+2026-12-25 and had not finished when this was written. Release 1.0
+(commit edbfc66, below) is the last release. Every open item is in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -38,31 +39,34 @@ results. Each figure names the run that made it; the runs are described in
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.022 ns, hold +0.054 ns, both modes, `scan_en` timed in shift (Release 1.0, P15: +0.034 ns, +0.026 ns) | P17, `make signoff` of 8557b01 |
-| Clock, top level | as above | setup +0.154 ns, hold +0.038 ns, both modes | T14, `make signoff` |
-| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.050 ns, hold +0.015 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner | T14 and P15, `make check-flat CHECK_STAGE=6_final` |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.022 ns, hold +0.054 ns, both modes, `scan_en` timed in shift (Release 1.0, P15: +0.034 ns, +0.026 ns) | P18, `make signoff` of 099fd87 (P17 the same) |
+| Clock, top level | as above | setup +0.169 ns, hold +0.039 ns, both modes (T17: +0.167 ns, +0.039 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T18, `make signoff` of 95a5005 on a copy of T17's folder |
+| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.022 ns, hold +0.034 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (Release 1.0, T14: +0.050 ns, +0.015 ns) | T17 and P18, `make check-flat CHECK_STAGE=6_final` in the `make signoff` of 099fd87 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run) | bench, all runs |
 | Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12; 22,185 in all again in P15 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6; 7,519 in all again in T14 |
-| Partition utilization | 53% routed, within half a point | 52.9% routed (P17: 52.94% in its sign-off figures) | P15, `make check-part-final`; P17 |
+| Partition utilization | 53% routed, within half a point | 52.9% routed (52.94% in the sign-off figures of P17 and P18) | `make check-part-final` in the `make signoff` of 099fd87 (P18); P15 |
 | Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T14, P15 |
 | Channels between partitions | at most 40 um | 38.4 um | T14 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.436 to 5.092 ns, skew 0.655 ns | T14 and P15, `make check-clock CLOCK_STAGE=6_final` |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.468 to 5.054 ns, skew 0.586 ns (Release 1.0, T14: 4.436 to 5.092 ns, 0.655 ns) | T17 and P18, `make check-clock CLOCK_STAGE=6_final` |
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.73% | P15, T14 |
-| Power | (no target) | partition 23.6 mW, whole chip 116.1 mW in the workload run | P15 and P17, T14 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.07%, top 0.73% | P18, T17 (P15, T14 the same) |
+| Power | (no target) | partition 23.6 mW, whole chip 116.2 mW in the workload run (T14: 116.1 mW) | P18, T17 |
 | Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P15 and T10b |
-| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P15, T14 |
-| Antennas | kit's limits | sign-off's check passes at both levels | P15, T14 |
+| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P18, T17 (P15, T14) |
+| Antennas | kit's limits | sign-off's check passes at both levels | P18, T17 (P15, T14) |
 | Partition pin diodes | a diode beside each input, joined on the pin's layer or below | every one of 153 within 12 um of its pin; 110 joined on the pin's layer or below, 43 above (missed) | P15, `make check-pin-diodes` |
-| Partition pin diodes, after the release | as above | 153 of 153 joined on the pin's layer, within 9.5 um (pass) | P16 and P17, `make check-pin-diodes` (P17: the check's script on the final database, beside the run) |
-| Top guard diodes | a diode beside each gate that a partition drives, joined through the lowest layer that reaches the gate's pin | T14: 44 of 818 joined on Metal2; after the release, 489 of 818 at T15's detailed route, 591 in trial T15e (missed) | T14 and T15, `make check-guard-diodes` |
+| Partition pin diodes, after the release | as above | 153 of 153 joined on the pin's layer, within 9.5 um (pass) | P16 to P18, `make check-pin-diodes` (in the `make signoff` of 099fd87 for P18) |
+| Top guard diodes | a diode beside each gate that a partition drives, joined through the lowest layer that reaches the gate's pin | T14: 44 of 818 joined on Metal2; after the release, 489 of 818 at T15's detailed route, 591 in trial T15e, 472 on T17's final database (missed) | T14, T15 and T17, `make check-guard-diodes` |
 | Verification | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 99.5%; top draw 28 of 30 and 17 of 20; partition draw 25 of 30 (missed) and 18 of 20 | `make ci`, P15, T14 |
 
-Runs P15 and T14 are the partition and top of the Release 1.0 `make
+Runs P18 and T17 are the partition and top of the `make signoff` of
+commit 099fd87 from a clean checkout, and run T18 the top of commit
+95a5005 on a copy of T17's build folder (*Top: the routed repair stage*,
+sections 6 and 7). Runs P15 and T14 are the partition and top of the Release 1.0 `make
 signoff` (*Partition: pin diodes fixed beside their pins*; *Top level:
 placement, clock tree and routing*, sections 15 and 16). The logic cell
 counts are those of runs T6 and P12, whose synthesis P15 and T14 repeat
@@ -109,11 +113,11 @@ levels listed below from those databases (2 min).
 
 ## After Release 1.0
 
-The commits after the release change the layout at both levels. A
-`make signoff` of commit 8557b01 (flow files as commit 99644e5) from a
-clean checkout on an empty build folder was started at 13:37 UTC on
-2026-12-25 (runs P17 and T16); it had not finished when this section was
-written, and its outcome is given in the last item below.
+The commits after the release change the layout at both levels. The
+first `make signoff` of them to finish from a clean checkout on an empty
+build folder is that of commit 099fd87 (runs P18 and T17, 2 h 0 min;
+excerpt in `runs/make_signoff_099fd87.txt`); its outcome and the stage
+added after it are the last two items below.
 
 - Partition pin diodes (commit 804cd1a): each Metal2 input reaches
   6.56 um into the die, over its diode in the first row, with a pad over
@@ -166,6 +170,33 @@ written, and its outcome is given in the last item below.
   folders: the detailed route clean in 5 passes, the repair stage in
   11 minutes (42 hold buffers, no routing or antenna violations), the
   later stages in 11 more, setup +0.168 ns and hold +0.017 ns extracted.
+- The `make signoff` of commit 099fd87 (runs P18 and T17): the partition
+  repeated run P17 exactly (`SIGNOFF OPEN corr_part (not signed off): 28
+  passed; open: mutants`), and the top repeated trials T16b and T16d
+  stage by stage, routed and repaired clean, and read `SIGNOFF FAIL
+  tororo_corr (not signed off): 28 passed; failed: electrical; open:
+  levels`: one clock buffer, `clkbuf_0_clock_east_4_3_flops`, drives 16
+  buffers against the Liberty's fanout limit of 8. The tree builder made
+  it so, in run T16 already, and the tree stage's report listed it; no
+  run since Release 1.0 had reached sign-off. Its DRC, LVS, antennas,
+  slack (setup +0.167 ns, hold +0.039 ns), IR and the rest passed. Of the
+  own checks, four-state, floorplan, pin diodes (153 of 153), scan shift,
+  flat timing (setup +0.022 ns, hold +0.034 ns, 0 of 2,848 and 2,856
+  port checks worse than the budget) and clock insertion (4.468 to
+  5.054 ns, skew 0.586 ns) passed; the guard diodes failed (472 of 818 on
+  Metal2, pending).
+- The fanout stage (commit 95a5005, `flow/tororo_corr/eco_fanout.tcl`):
+  after the hold stage, each driver over its fanout limit gets a copy fed
+  from the same input, which takes the loads on one side; only the nets
+  it changes are routed again (trial T17a: 1 cell, 3 nets, slack within
+  2 ps). Run T18 is a `make signoff` of that commit on a copy of T17's
+  build folder, which by the stages' digests rebuilt only that stage and
+  those after it: `SIGNOFF OPEN tororo_corr (not signed off): 29 passed;
+  open: levels`, electrical 19 of 19, setup +0.169 ns, hold +0.039 ns,
+  and the own checks as in T17. It is not a run from a clean checkout; a
+  `make signoff` of commit d59b1a5 (flow files as 95a5005) from a clean
+  checkout on an empty build folder was started at 23:40 UTC and had not
+  finished when this was written.
 
 ## RTL freeze and outlines
 
@@ -211,26 +242,34 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   the top's `levels` check is open too.
 - Partition pin diodes: 43 of 153 joined above the pin's layer in
   Release 1.0 (run P15); 153 of 153 joined on the pin's layer after it
-  (run P16), not yet in a release.
+  (runs P16 to P18, the check passing in the `make signoff` of commit
+  099fd87), not yet in a release.
 - The top's guard diodes (check `make check-guard-diodes`): 489 of 818
-  joined on Metal2 in run T15, 591 in trial T15e; the band beside the
+  joined on Metal2 in run T15, 591 in trial T15e, 472 on run T17's final
+  database; the band beside the
   merge's capture registers is too full for a free aligned spot at every
   gate, and pushing cells aside overflowed the global route (trials T15a
   and T15b). Pending with three attempts.
-- No `make signoff` of the flow after the release has finished. That of
-  commit 8557b01 passed its partition (run P17: open on mutants alone,
-  153 of 153 pin diodes) and had its top (run T16) still in the repair
-  stage's detailed route at 19:10 UTC, 12 violations left after the
-  first antenna round's 30 passes and a second round under way.
+- The `make signoff` of commit 099fd87 from a clean checkout (runs P18
+  and T17) finished in 2 h 0 min: the partition OPEN on its mutant draw
+  alone, the top FAIL on one clock buffer's fanout (16 against 8), every
+  other sign-off check and own check passing but the guard diodes. The
+  fanout stage that repairs it (commit 95a5005) has run only on a copy of
+  T17's build folder (run T18: top OPEN on `levels` alone); a `make signoff` of
+  the current flow from a clean checkout was started at 23:40 UTC and had
+  not finished when this was written.
 - The band's east column, at x = 2,110 um, is full: 873 nets cross
   about 870 tracks of Metal3 and Metal5 (run T16), since the merge's
   capture and `serial_word` registers spread over 1,400 um of the band
   and the east partitions' dump words cross the column just past their
-  pins. The repair stage's full reroute then overflows by one track
-  (run T15) or, underated, routes slowly and leaves violations (run T16).
-  Not yet tried: keeping the merge's capture registers of each side on
-  that side of the column, or an incremental reroute of the changed nets
-  only in place of the full reroute.
+  pins. The repair stages now route again only the nets that they
+  change, the repair after the tree sizes the band's long nets before
+  routing, and the routed repair's hold margin (0.04 ns) leaves the
+  capture registers beside the column alone (run T17: repair stage in
+  10 minutes). Any later change inside the column still stalls the
+  detailed router (trials T16a, T16b, T16e, T16f). Not yet tried:
+  keeping the merge's capture registers of each side on that side of
+  the column.
 - The clock window is met with 36 ps at the early end and 8 ps at the late
   end (run T14); the centring relies on the view-to-flat offset measured on
   run T13 (-0.044 ns), which holds while the partition's tree and the
