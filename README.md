@@ -230,7 +230,14 @@ outputs' minimum budgets (run T14); the top's antenna, slew and fanout
 capacitance misses of run T13, each at its cause: router obstructions over
 the die margins, an electrical repair in shift mode, the view-to-flat
 clock offset measured for the current views (run T14); the partition's
-pin diodes fixed within 12 um of their pins (run P15).
+pin diodes fixed within 12 um of their pins (run P15), and joined on
+their pins' own layers (runs P16 to P18: 153 of 153); the top's repair
+stage routing again only the nets it changes, with the band's long nets
+sized before routing and the hold margin kept out of the band's full
+column (run T17: repair stage in 10 minutes, no routing violations);
+the tree buffer over its fanout limit, split on the routed database by
+the fanout stage (run T18, on a copy of T17's folder; electrical 19 of
+19).
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
@@ -270,8 +277,9 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   detailed router (trials T16a, T16b, T16e, T16f). Not yet tried:
   keeping the merge's capture registers of each side on that side of
   the column.
-- The clock window is met with 36 ps at the early end and 8 ps at the late
-  end (run T14); the centring relies on the view-to-flat offset measured on
+- The clock window is met with 68 ps at the early end and 45 ps at the
+  late end by the flat clock check (run T18: 4.468 to 5.055 ns; run T14:
+  36 ps and 8 ps); the centring relies on the view-to-flat offset measured on
   run T13 (-0.044 ns), which holds while the partition's tree and the
   views' clock transition stay as they are.
 - The top's antenna repair does not relieve a net whose diodes the router
