@@ -140,6 +140,11 @@ figure.
    T18   tororo_corr   T17 with the fanout stage, make   sign-off      +0.169    0         +0.039     0         0      -            top_repair
                        signoff of commit 95a5005 on a
                        copy of T17's folder
+   P19   corr_part     P18's flow, make signoff of       sign-off      +0.022    0         +0.054     0         0      1,063,825    top_repair
+                       commit d59b1a5
+   T19   tororo_corr   T18's flow, make signoff of       sign-off      +0.169    0         +0.039     0         0      -            top_repair
+                       commit d59b1a5 from a clean
+                       checkout, on P19
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ====================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -198,6 +203,12 @@ stages from the fanout stage on and ran both sign-offs and the own checks
 again; it is not a run from a clean checkout. Sign-off slacks of T17 and
 T18 are those of the sign-off figures (setup 0.1673 and 0.16859 ns, hold
 0.039349 and 0.03864 ns).
+
+Runs P19 and T19 are the ``make signoff`` of commit d59b1a5 (flow files
+as commit 95a5005) from a clean checkout on an empty build folder
+(2 h 41 min, beside other runs): the partition OPEN on its mutant draw,
+the top OPEN on ``levels`` alone, every figure and own check as in P18
+and T18, the guard-diode check failing (pending).
 
 The make signoff of commit edbfc66
 from a clean checkout on an empty build folder repeated runs P15 and T14

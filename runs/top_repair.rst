@@ -283,6 +283,19 @@ on Metal2 (pending).
 
 The top is OPEN on ``levels`` alone, which follows the partition's
 mutant draw; the guard-diode check is the one own check that fails, as
-in T17. A ``make signoff`` of commit d59b1a5 (flow files as 95a5005) from
-a clean checkout on an empty build folder was started at 23:40 UTC and
-had not finished when this record was committed.
+in T17.
+
+8. Runs P19 and T19: the ``make signoff`` of commit d59b1a5
+------------------------------------------------------------
+
+Runs P19 and T19 are the ``make signoff`` of commit d59b1a5 (flow files
+as commit 95a5005) from a clean checkout on an empty build folder,
+23:39:57 to 02:21:23 UTC (beside run T18's sign-off for its first half
+hour; excerpt in ``runs/make_signoff_d59b1a5.txt``). They repeated runs
+P18 and T18: ``SIGNOFF OPEN corr_part (not signed off): 28 passed; open:
+mutants`` and ``SIGNOFF OPEN tororo_corr (not signed off): 29 passed;
+open: levels``, the same figures (top setup 0.16859 ns, hold 0.03864 ns,
+116.24 mW), and the same own checks: four-state, floorplan, pin diodes,
+scan shift, flat timing and clock insertion passing, the guard diodes
+failing (472 of 818 on Metal2; pending). ``make signoff`` ended with
+``make signoff: failed: check-guard-diodes``.

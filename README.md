@@ -10,26 +10,20 @@ and 16 SRAM macros.
 
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
-**Status: not signed off.** Both levels are routed at full size, with GDS.
-The latest `make signoff` from a clean checkout on an empty build folder
-to finish is that of commit 099fd87 (runs P18 and T17, *After Release
-1.0*): the partition is `SIGNOFF OPEN` on its mutant draw alone (25 of 30
-caught, bar 85%), which no port test can raise (*Tororo-CORR
-verification*, section 6), and the top `SIGNOFF FAIL` on one clock
-buffer driving 16 buffers against a fanout limit of 8, with `levels`
-open on the partition. The fanout stage added after it (commit 95a5005)
-repairs that buffer on the routed database: run T18, a `make signoff` of
-that commit on a copy of T17's build folder (not a clean one), gave
-`SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels`.
-Of the project's own checks, the four-state reset, floorplan, pin-diode
-(153 of 153), scan shift, flat timing (every partition port budget met
-in all four contexts, both modes, both corners) and clock insertion and
-skew checks pass in both T17 and T18; the guard-diode check fails (472
-of 818 joined on Metal2), pending with three attempts. A `make signoff`
-of the current flow from a clean checkout was started at 23:40 UTC on
-2026-12-25 and had not finished when this was written. Release 1.0
-(commit edbfc66, below) is the last release. Every open item is in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels are routed at full size, with GDS,
+and were rebuilt and checked by the `make signoff` of commit d59b1a5 from
+a clean checkout on an empty build folder (runs P19 and T19, *After
+Release 1.0*). The partition is `SIGNOFF OPEN` on its mutant draw alone
+(25 of 30 caught, bar 85%), which no port test can raise (*Tororo-CORR
+verification*, section 6), and the top `SIGNOFF OPEN tororo_corr (not
+signed off): 29 passed; open: levels`, open only because the partition
+is. Of the project's own checks, the four-state reset, floorplan,
+pin-diode (153 of 153), scan shift, flat timing (every partition port
+budget met in all four contexts, both modes, both corners) and clock
+insertion and skew checks pass; the guard-diode check fails (472 of 818
+joined on Metal2). Each of these misses is in `signoff/pending` with its
+figure, its cause and three recorded attempts. Release 1.0 (commit
+edbfc66, below) is the last release.
 
 ## Targets and results
 
@@ -40,7 +34,7 @@ results. Each figure names the run that made it; the runs are described in
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.022 ns, hold +0.054 ns, both modes, `scan_en` timed in shift (Release 1.0, P15: +0.034 ns, +0.026 ns) | P18, `make signoff` of 099fd87 (P17 the same) |
-| Clock, top level | as above | setup +0.169 ns, hold +0.039 ns, both modes (T17: +0.167 ns, +0.039 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T18, `make signoff` of 95a5005 on a copy of T17's folder |
+| Clock, top level | as above | setup +0.169 ns, hold +0.039 ns, both modes (T17: +0.167 ns, +0.039 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T19, `make signoff` of d59b1a5 (T18 the same) |
 | Flat timing, both levels | no negative slack, partition ports within budget | setup +0.022 ns, hold +0.034 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (Release 1.0, T14: +0.050 ns, +0.015 ns) | T17 and P18, `make check-flat CHECK_STAGE=6_final` in the `make signoff` of 099fd87 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
@@ -114,10 +108,10 @@ levels listed below from those databases (2 min).
 ## After Release 1.0
 
 The commits after the release change the layout at both levels. The
-first `make signoff` of them to finish from a clean checkout on an empty
-build folder is that of commit 099fd87 (runs P18 and T17, 2 h 0 min;
-excerpt in `runs/make_signoff_099fd87.txt`); its outcome and the stage
-added after it are the last two items below.
+`make signoff` runs of them that finished from a clean checkout on an
+empty build folder are those of commit 099fd87 (runs P18 and T17) and of
+commit d59b1a5 (runs P19 and T19); they and the stage added between them
+are the last three items below.
 
 - Partition pin diodes (commit 804cd1a): each Metal2 input reaches
   6.56 um into the die, over its diode in the first row, with a pad over
@@ -193,10 +187,12 @@ added after it are the last two items below.
   build folder, which by the stages' digests rebuilt only that stage and
   those after it: `SIGNOFF OPEN tororo_corr (not signed off): 29 passed;
   open: levels`, electrical 19 of 19, setup +0.169 ns, hold +0.039 ns,
-  and the own checks as in T17. It is not a run from a clean checkout; a
-  `make signoff` of commit d59b1a5 (flow files as 95a5005) from a clean
-  checkout on an empty build folder was started at 23:40 UTC and had not
-  finished when this was written.
+  and the own checks as in T17. It is not a run from a clean checkout.
+- The `make signoff` of commit d59b1a5 (flow files as 95a5005) from a
+  clean checkout on an empty build folder (runs P19 and T19, 2 h 41 min
+  beside other runs; excerpt in `runs/make_signoff_d59b1a5.txt`)
+  repeated P18 and T18: partition OPEN on its mutants, top OPEN on
+  `levels` alone, every own check passing but the guard diodes.
 
 ## RTL freeze and outlines
 
@@ -236,8 +232,7 @@ stage routing again only the nets it changes, with the band's long nets
 sized before routing and the hold margin kept out of the band's full
 column (run T17: repair stage in 10 minutes, no routing violations);
 the tree buffer over its fanout limit, split on the routed database by
-the fanout stage (run T18, on a copy of T17's folder; electrical 19 of
-19).
+the fanout stage (runs T18 and T19; electrical 19 of 19).
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
@@ -257,14 +252,6 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   merge's capture registers is too full for a free aligned spot at every
   gate, and pushing cells aside overflowed the global route (trials T15a
   and T15b). Pending with three attempts.
-- The `make signoff` of commit 099fd87 from a clean checkout (runs P18
-  and T17) finished in 2 h 0 min: the partition OPEN on its mutant draw
-  alone, the top FAIL on one clock buffer's fanout (16 against 8), every
-  other sign-off check and own check passing but the guard diodes. The
-  fanout stage that repairs it (commit 95a5005) has run only on a copy of
-  T17's build folder (run T18: top OPEN on `levels` alone); a `make signoff` of
-  the current flow from a clean checkout was started at 23:40 UTC and had
-  not finished when this was written.
 - The band's east column, at x = 2,110 um, is full: 873 nets cross
   about 870 tracks of Metal3 and Metal5 (run T16), since the merge's
   capture and `serial_word` registers spread over 1,400 um of the band
