@@ -60,6 +60,108 @@ foreach {layer adjustment} $route_adjustments {
 source flow/tororo_corr/obstructions.tcl
 route_obstructions
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Capacitance
+# ----------------------------------------------------------------------------
+# The repairs of the earlier stages time the nets that they change from
+# placement, so they see neither the routed wire nor the diodes that the
+# detailed route's antenna rounds add. In run T21, fanout5845, a buffer of
+# scan_en's tree, drove 312 fF at sign-off against the 300 fF of
+# sg13g2_buf_1, in shift at the slow corner: 1,100 um of routed wire and 32
+# diodes (this stage's extraction read 0.31 pF as well). Here every driver
+# over its limit with extracted parasitics, in either mode, takes the next
+# drive of its cell family (sg13g2_buf_1 to sg13g2_buf_2 doubles the
+# limit), until none is over. A driver with no stronger cell stops the
+# stage.
+proc capacitance_violators {} {
+    set file [file tempfile name]
+    close $file
+    tee -quiet -file $name {report_check_types -max_capacitance -violators}
+    set channel [open $name]
+    set text [read $channel]
+    close $channel
+    file delete $name
+    set violators {}
+    set section 0
+    foreach line [split $text \n] {
+        if {[regexp {^max capacitance} $line]} {
+            set section 1
+            continue
+        }
+        if {!$section || [regexp {^\s*$|^Pin\s|^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> inst pin limit cap slack]} {
+            error "size: unparsed capacitance line '$line'"
+        }
+        lappend violators [list $inst $pin $limit $cap]
+    }
+    return $violators
+}
+
+proc stronger_master {master} {
+    global dont_use
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
+        return NULL
+    }
+    set best NULL
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp {^(.*)_([0-9]+)$} $name -> candidate_family candidate_drive]
+                || $candidate_family ne $family || $candidate_drive <= $drive} {
+                continue
+            }
+            set barred 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && ($best eq "NULL" || $candidate_drive < $best_drive)} {
+                set best $candidate
+                set best_drive $candidate_drive
+            }
+        }
+    }
+    return $best
+}
+
+puts $channel ""
+puts $channel "Drivers over their capacitance limit, extracted (pF)"
+set upsized 0
+foreach mode {shift func} {
+    read_timing $mode
+    for {set round 1} {$round <= 3} {incr round} {
+        set violators [capacitance_violators]
+        if {![llength $violators]} {
+            break
+        }
+        foreach entry $violators {
+            lassign $entry inst_name pin_name limit cap
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "size: no instance $inst_name in the database"
+            }
+            set master [$inst getMaster]
+            set stronger [stronger_master $master]
+            if {$stronger eq "NULL"} {
+                error "size: $inst_name/$pin_name drives $cap pF against $limit and [$master getName] has no stronger cell"
+            }
+            $inst swapMaster $stronger
+            incr upsized
+            puts $channel "  $mode: $inst_name/$pin_name $cap against $limit, [$master getName] to [$stronger getName]"
+        }
+    }
+    if {[llength [capacitance_violators]]} {
+        error "size: drivers remain over their capacitance limit in $mode"
+    }
+}
+puts $channel "Drivers upsized: $upsized"
+puts "size: $upsized drivers upsized for capacitance"
+
 read_timing func
 repair_timing -setup -setup_margin $eco_size_margin -sequence "sizeup" -repair_tns 100
 
