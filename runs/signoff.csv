@@ -16,15 +16,15 @@ corr_part,wire_length_um,1.76278e+06
 tororo_corr,bench_cycles,8855
 tororo_corr,bench_dump_cycles,6144
 tororo_corr,bench_samples_per_cycle,7.992
-tororo_corr,cell_area_um2,343591
+tororo_corr,cell_area_um2,338295
 tororo_corr,core_area_um2,9.24739e+06
 tororo_corr,die_area_um2,9.24739e+06
 tororo_corr,excepted_endpoints,0
 tororo_corr,exceptions,1
-tororo_corr,hold_slack_ns,0.040458
+tororo_corr,hold_slack_ns,0.041557
 tororo_corr,period_ns,8.33
-tororo_corr,power_mw,116.221
-tororo_corr,setup_slack_ns,0.196526
+tororo_corr,power_mw,276.19
+tororo_corr,setup_slack_ns,0.06783
 tororo_corr,synth_cells,7519
 tororo_corr,timed_endpoints,17477
-tororo_corr,wire_length_um,1.67777e+06
+tororo_corr,wire_length_um,1.66121e+06

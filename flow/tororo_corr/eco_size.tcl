@@ -22,7 +22,12 @@ set eco_thread_count    8
 # The extraction comes from a session of its own, since extracting drops
 # the router's patches from the open database.
 
+# read_sdc adds to the constraints that an earlier read left, and the
+# functional mode's case analysis on scan_en stays until it is undone: read
+# after func, shift would time scan_en's tree as a constant net and check
+# none of its drivers. It is undone before each read.
 proc read_timing {mode} {
+    unset_case_analysis [get_ports scan_en]
     read_mode $mode
     estimate_parasitics -placement
     read_parasitics 5_3_eco {slow fast}
@@ -72,7 +77,8 @@ global_route -start_incremental
 # diodes (this stage's extraction read 0.31 pF as well). Here every driver
 # over its limit with extracted parasitics, in either mode, takes the next
 # drive of its cell family (sg13g2_buf_1 to sg13g2_buf_2 doubles the
-# limit), until none is over. A driver with no stronger cell stops the
+# limit), until none is over. The net is over its limit only in shift, where
+# scan_en is free. A driver with no stronger cell stops the
 # stage.
 proc capacitance_violators {} {
     set file [file tempfile name]
@@ -196,9 +202,11 @@ global_route -end_incremental
 # detailed router in the partitions' pin strips (79 violations left in its
 # guide-tile pass for over 30 minutes), and keeping their wires read back
 # without error.
+# The incremental global route has already taken the wires off the nets
+# that it routed again; they are counted too.
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
     set reroute 0
@@ -208,7 +216,9 @@ foreach net [$block getNets] {
         }
     }
     if {$reroute} {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr rerouted
     }
 }

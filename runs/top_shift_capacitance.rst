@@ -1,0 +1,110 @@
+==================================================================
+Top level: the scan enable's capacitance in shift mode
+==================================================================
+
+Run T21, the top of the release run of commit 3eb28ce, failed sign-off's
+electrical check on one pin in shift mode at the slow corner. This record
+gives the cause, which lies in how the flow reads one mode after another,
+the stage that repairs the pin, and the trial and runs that read it.
+
+1. The miss (run T21)
+=====================
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout5845/X 312 fF (at most 300)
+           note: antenna diodes count as capacitance, and not as fanout
+
+``fanout5845`` is an ``sg13g2_buf_1`` of ``scan_en``'s buffer tree. Its net
+``net5810`` runs 1,100 um east along the row at y = 1,120 to 1,220 um, to
+five ``sg13g2_buf_1`` loads. The detailed route's antenna rounds put 32
+diodes on it, eight beside each of four loads; the global route's round
+had put none (the databases of each stage of run T21, read by script).
+The flow's own extraction of the routed stage 5_5_hold, read in shift mode
+alone, gives the same figure:
+
+.. code-block:: text
+
+   max capacitance
+   Pin                                    Limit     Cap   Slack
+   fanout5845/X                            0.30    0.31   -0.01 (VIOLATED)
+   Net net5810
+    Pin capacitance: 0.05-0.05
+    Wire capacitance: 0.26
+    Total capacitance: 0.31-0.31
+
+2. Why no stage repaired it
+===========================
+
+The routed repair stages (``flow/tororo_corr/eco.tcl`` and
+``eco_hold.tcl``) run ``repair_design`` in shift mode, shift first, but
+each had read the functional constraints earlier in the same session. ``read_sdc``
+adds to what an earlier reading left, and the functional mode's
+``set_case_analysis 0 [get_ports scan_en]`` stays until it is undone. A
+session on run T21's stage 5_3_eco that read func and then shift showed:
+
+.. code-block:: text
+
+   report_checks -from [get_ports scan_en] -corner slow
+   No paths found.
+   report_check_types -max_capacitance -violators
+   (no violator)
+
+The same session with the case analysis undone before the shift reading,
+and a session that read shift first, both report the path from
+``scan_en`` and the pin above. So every repair and report in shift that
+followed a functional reading took ``scan_en``'s tree for a constant net,
+and neither timed nor checked it. The chains' scan inputs were timed all
+the same: the hold check at ``beat_pair[0]$_SDFFE_PP0P_/SCD`` read 0.22 ns
+of slack at the fast corner in both sessions. The partition's repair
+stage had met the same cause in run P16 (a buffer of its ``scan_en`` tree
+at 340 fF), and ``flow/scripts/eco_incremental.tcl`` lifts the case there
+before its ``repair_design``.
+
+3. Sizing for capacitance on the routed top (trial T22a)
+========================================================
+
+The sizing stage (``flow/tororo_corr/eco_size.tcl``) now undoes the case
+analysis before each reading, and, before its setup sizing, gives every
+driver over its capacitance limit with extracted parasitics, in shift and
+then in func, the next drive of its cell family, until none is over.
+Trial T22a ran that stage and those after it on run T21's database of
+stage 5_3_eco, in a build folder copied from run T21:
+
+.. code-block:: text
+
+   Drivers over their capacitance limit, extracted (pF)
+     shift: fanout5845/X 0.31 against 0.30, sg13g2_buf_1 to sg13g2_buf_2
+   Drivers upsized: 1
+   Cells resized: 12
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report then read setup +0.052 ns in func at the slow
+corner (run T21: +0.067 ns) and hold +0.028 ns in shift at the fast
+corner. Sign-off's electrical and timing checks alone
+(``signoff run --only electrical,timing``) passed every item but the
+pending row, which nothing failed under any more:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 25 s
+           fail pending/capacitance/shift/slow_1p08V_125C: nothing fails under the pending row tororo_corr:electrical:capacitance/shift/slow_1p08V_125C: remove the row
+   PASS  slack        30 of 30 items passed, 25 s
+   figures: period_ns=8.33 setup_slack_ns=0.051944 hold_slack_ns=0.041544 timed_endpoints=17477
+
+The pending row is removed.
+
+4. The top's recorded figures
+=============================
+
+The top's power now adds each partition's power from the partition's own
+bench at its full input rate (63.71 mW, run P21), 276.19 mW in all
+against the 116.22 mW recorded before (run T17). The top's rows of
+``runs/signoff.csv`` were written by ``signoff run signoff/tororo_corr.toml
+--record`` on run T21's final database, in a build folder copied from
+run T21. That run's verdict was ``SIGNOFF FAIL`` on the record check only
+because the pending row for the power figure had nothing left to fail
+under, and on ``electrical`` and ``levels`` as open items; the pending
+row is removed.
