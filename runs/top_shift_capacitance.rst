@@ -108,3 +108,23 @@ run T21. That run's verdict was ``SIGNOFF FAIL`` on the record check only
 because the pending row for the power figure had nothing left to fail
 under, and on ``electrical`` and ``levels`` as open items; the pending
 row is removed.
+
+5. Each mode read on its own (flow)
+===================================
+
+The cause in section 2 touches every stage of both levels that reads shift
+after func in one session: the post-tree repairs of the partition
+(``flow/scripts/repair.tcl``) and of the top (``cts_repair.tcl``), and the
+routed repairs of both. ``read_mode`` (``flow/scripts/load.tcl``) now
+undoes, before each reading, every case analysis that any of the design's
+SDC files sets (today only ``scan_en`` in func, at both levels); a
+``set_case_analysis`` line that it does not parse stops the session. On
+run T21's top database and run P21's partition database, a session that
+reads func and then shift now reports the path from ``scan_en`` (top: to
+``u_part0/scan_en``, slack 13.46 ns; partition: to
+``u_accum.u_acc_gate.u_cell/SCE``, 16.14 ns) and, at the top, the pin of
+section 1; reading func again gives ``No paths found`` from it. With an
+extra SDC file holding ``set_case_analysis 1 [get_pins u_decode/x]``, the
+session stopped with ``read_mode: unparsed case analysis``. The sizing
+stage's own undoing (section 3) is taken out again, since ``read_mode``
+does it.

@@ -83,11 +83,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing shift
 repair_timing -hold -hold_margin $eco_hold_margin
-# Both modes hold scan_en by case analysis, so repair_design passes over
-# its tree to every scan flop and clock gate, which was last repaired on
+# scan_en's tree to every scan flop and clock gate was last repaired on
 # placement estimates. Routed, one of its buffers drove 340 fF against the
-# limit of 300 at sign-off (run P16). The tree is repaired here with the
-# case lifted.
+# limit of 300 at sign-off (run P16): the shift reading above still carried
+# the functional mode's case analysis, which read_mode now undoes
+# (flow/scripts/load.tcl). The case is lifted here as well, as it was
+# before that fix.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
 read_timing func

@@ -101,8 +101,36 @@ proc save_checkpoint {name} {
 # ----------------------------------------------------------------------------
 # Timing setup
 # ----------------------------------------------------------------------------
+# read_sdc adds to the constraints that an earlier read left, and a case
+# analysis stays until it is undone. Read after func, shift kept func's
+# scan_en at 0, so that every repair and report in shift that followed a
+# functional read in its session took scan_en's tree for a constant net
+# and neither timed nor checked it: fanout5845 of that tree drove 312 fF
+# against 300 at sign-off in shift (run T21), and no stage saw it; a buffer
+# of the partition's tree drove 340 fF in run P16 for the same cause. Each
+# case analysis that any mode of the design sets is undone first; a case
+# analysis that this reading does not parse stops the session.
+proc undo_case_analysis {} {
+    global design
+    foreach file [lsort [glob flow/sdc/${design}_*.sdc]] {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        foreach line [split $text \n] {
+            if {![regexp {set_case_analysis} $line] || [regexp {^\s*#} $line]} {
+                continue
+            }
+            if {![regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+([^\]\s]+)\]\s*$} $line -> port]} {
+                error "read_mode: unparsed case analysis in $file: $line"
+            }
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+
 proc read_mode {mode} {
     global design clock_wire_layer
+    undo_case_analysis
     read_sdc flow/sdc/${design}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     if {[info exists clock_wire_layer]} {

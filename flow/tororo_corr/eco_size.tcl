@@ -22,12 +22,7 @@ set eco_thread_count    8
 # The extraction comes from a session of its own, since extracting drops
 # the router's patches from the open database.
 
-# read_sdc adds to the constraints that an earlier read left, and the
-# functional mode's case analysis on scan_en stays until it is undone: read
-# after func, shift would time scan_en's tree as a constant net and check
-# none of its drivers. It is undone before each read.
 proc read_timing {mode} {
-    unset_case_analysis [get_ports scan_en]
     read_mode $mode
     estimate_parasitics -placement
     read_parasitics 5_3_eco {slow fast}
@@ -78,8 +73,8 @@ global_route -start_incremental
 # over its limit with extracted parasitics, in either mode, takes the next
 # drive of its cell family (sg13g2_buf_1 to sg13g2_buf_2 doubles the
 # limit), until none is over. The net is over its limit only in shift, where
-# scan_en is free. A driver with no stronger cell stops the
-# stage.
+# scan_en is free (see read_mode in flow/scripts/load.tcl). A driver with no
+# stronger cell stops the stage.
 proc capacitance_violators {} {
     set file [file tempfile name]
     close $file
