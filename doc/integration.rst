@@ -7,10 +7,10 @@ assembled layout with its four ``corr_part`` instances, an abstract, timing
 models at three corners, the gate-level netlist, extracted parasitics and
 the constraints of both modes. These notes give what the chip must provide
 and what it may rely on. Every figure names the run that made it: run
-T14 for the top level and run P15 for the partition, as recorded in the
-project's table of runs, unless a section names another. The outline and
-pins of runs T12 to T14 are the same. The block is not signed off
-(section 10).
+T22 for the top level and run P22 for the partition, the ``make signoff``
+of Release 1.1 (commit cd7a9b5), as recorded in the project's table of
+runs, unless a section names another. The outline and pins of runs T12 to
+T22 are the same. The block is not signed off (section 10).
 
 1. Outline and orientation
 ==========================
@@ -20,9 +20,9 @@ be placed in orientation R0, so that the stream pins face the channelizer
 to the west, the output pins face the readout block to the east and the
 clock pin sits on the south edge. No other orientation keeps those edges.
 
-The outline of runs T12 to T14 is given in the table below.
+The outline of runs T12 to T22 is given in the table below.
 
-.. table:: Outline of ``tororo_corr`` (runs T12 to T14)
+.. table:: Outline of ``tororo_corr`` (runs T12 to T22)
 
    ==================================  ====================================
    Item                                Value
@@ -30,7 +30,7 @@ The outline of runs T12 to T14 is given in the table below.
    Die                                 3,828.48 x 2,415.42 um (1.59:1)
    Band of the top's own cells         y 1,111.32 to 1,307.88 um
    Vertical channel                    x 1,895.04 to 1,933.44 um (38.40 um)
-   Partition outline                   1,874.88 x 1,084.86 um (run P15)
+   Partition outline                   1,874.88 x 1,084.86 um (runs P13 to P22)
    ``u_part0``                         R0, north-west
    ``u_part1``                         MY, north-east
    ``u_part2``                         MX, south-west
@@ -51,10 +51,10 @@ and east edges, and the clock pin is on Metal4. The signal pins of the
 west and east edges all lie within the height of the band, between
 y 1,113.42 and 1,305.78 um.
 
-The pins are grouped by edge as follows (runs T12 to T14). Positions are the pin
+The pins are grouped by edge as follows (runs T12 to T22). Positions are the pin
 centres, measured along the edge from the die's lower left corner.
 
-.. table:: Pin groups of ``tororo_corr`` (runs T12 to T14)
+.. table:: Pin groups of ``tororo_corr`` (runs T12 to T22)
 
    ===============================  =====  ===============  ===========================
    Ports                            Side   Layers           Position (um)
@@ -72,7 +72,7 @@ centres, measured along the edge from the die's lower left corner.
    ===============================  =====  ===============  ===========================
 
 The full pin assignment is listed below. It is generated from the final
-database of the top (run T14) by ``make pin-tables``, so it matches the
+database of the top (run T22) by ``make pin-tables``, so it matches the
 delivered abstract.
 
 .. include:: integration_pins.rst
@@ -98,22 +98,22 @@ insertion delay of 5.1 ns. The port budgets of section 5 assume that the
 neighbours' trees are no more than 0.7 ns later than this block's mean
 arrival.
 
-The measured insertion delays of run T14 (with the partition of run P15)
+The measured insertion delays of run T22 (with the partition of run P22)
 are given in the table below, from the project's clock check on the flat
 netlists with extracted parasitics.
 
-.. table:: Clock insertion from ``clk``, slow corner (run T14)
+.. table:: Clock insertion from ``clk``, slow corner (run T22)
 
    ==============================  ===============  ==============
-   Figure                          Limit            Run T14
+   Figure                          Limit            Run T22
    ==============================  ===============  ==============
-   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.436 to 5.092
-   Insertion, top registers        4.4 to 5.1 ns    4.696 to 4.947
-   Insertion, partition sinks      4.4 to 5.1 ns    4.436 to 5.092
-   Skew over all sinks             0.7 ns           0.655
+   Insertion, all 16,118 sinks     4.4 to 5.1 ns    4.458 to 5.069
+   Insertion, top registers        4.4 to 5.1 ns    4.651 to 4.856
+   Insertion, partition sinks      4.4 to 5.1 ns    4.458 to 5.069
+   Skew over all sinks             0.7 ns           0.610
    ==============================  ===============  ==============
 
-The range sits 36 ps inside the window at its early end and 8 ps at its
+The range sits 58 ps inside the window at its early end and 31 ps at its
 late end. The mean
 arrival at the top's own registers at each corner is stated in the header
 of each delivered SDC file.
@@ -139,12 +139,16 @@ The measured drops are given in the table below.
    ============  ==========  ======================  =====
    Level         Share       Measured                Run
    ============  ==========  ======================  =====
-   Top level     1.5%        0.73% and 0.71%         T14
-   Partition     1.5%        0.07%                   P13
+   Top level     1.5%        0.68% and 0.79%         T22
+   Partition     1.5%        0.09% and 0.13%         P22
    ============  ==========  ======================  =====
 
-In the workload run of the testbench the block draws 116.1 mW (run T14).
-The partition's own sign-off reads 23.6 mW for one partition (run P15).
+The partition's own sign-off reads 63.7 mW for one partition, with the
+activity of the partition bench's workload run at its full input rate
+(run P22). The top's sign-off adds the four partitions at that figure to
+its own cells in the top bench's workload run, 276.2 mW in all (run T22).
+With the top bench's activity inside the partitions as well, the block
+drew 116.1 mW (run T14).
 
 5. Port timing
 ==============
@@ -182,7 +186,7 @@ In functional mode ``scan_en`` must be held at 0, and it is not timed. In
 shift mode it is timed from its pin, so that every scan multiplexer and
 clock gate sees it change within half a shift cycle.
 
-Runs T12 to T14 were closed against these budgets. The top's flow reads
+Runs T12 to T22 were closed against these budgets. The top's flow reads
 copies of the partition's views whose input hold constraints are raised to
 the partition's minimum budget. From run T14 on it also reads, for minimum
 delays only, a copy in which every output changes at the partition
@@ -244,7 +248,7 @@ the top and partition flops and the chain order are unchanged since.
 The chains hold 3,194 top flops and 3,226 flops in each partition, 16,098
 in all, balanced to 16 chains of 474 flops and 18 of 473. No chain is
 longer than the specification's 500 flops. The shift simulation
-through every chain passes on the final databases of runs T10b and P12.
+through every chain passes on the final databases of runs T22 and P22.
 A chain is shifted at 40 ns with ``scan_en`` high, and its ``scan_out``
 gives the bit shifted in exactly the chain's length in cycles later.
 
@@ -257,16 +261,17 @@ drivers and diodes, on the pin's layer. The block's own wires are checked
 by its sign-off and are not included. The chip's antenna check must read
 these values against the chip's wire to each pin. No input but ``clk``
 has a diode behind its pin, so a long chip route to an input needs the
-chip's own diode or a jumper. Inside the block, every partition input pin
-has a diode fixed within 12 um of it (run P15); 110 of the 153 are joined
-to their pin through the pin's own layer or below, and 43 through one or
-two layers above it (``make check-pin-diodes``, which fails on them). The
-top's own routes to the partition pins are guarded by diodes beside the
-pins, joined wherever the router joins them. The values of run T12 are given in the
-table below; the ports and their buffers are the same in runs T13 and
-T14, whose abstracts were not read for this table.
+chip's own diode or a jumper. Inside the block, every signal pin of each
+partition, input or output, has a diode beside it joined through the
+pin's own layer (357 of 357, within 4.3 um, run P22; ``make
+check-pin-diodes``), and the partition's abstract counts only the
+diffusion joined at or below each pin's layer. The top places no guard
+diodes at the partitions' pins; its routes to them are judged by the
+sign-off's antenna check on that abstract, which passes (run T22). The
+values of run T22's abstract, written by ``make views``, are given in the
+table below.
 
-.. table:: Antenna values at the pins (run T12, um2)
+.. table:: Antenna values at the pins (run T22, um2)
 
    ===============================  ==================  ==================
    Ports                            Gate area           Diffusion area
@@ -275,13 +280,13 @@ T14, whose abstracts were not read for this table.
    ``in_data``                      0.1092 to 0.2132    none
    ``in_frame``                     0.1092              none
    ``in_valid``                     0.2132              none
-   ``out_ready``                    0.3146              none
+   ``out_ready``                    0.1092              none
    ``rst_n``                        0.1092              none
    ``scan_en``                      0.2132              none
    ``scan_in``                      0.1092              none
    ``out_data``, ``out_last``,      none                0.7068
    ``out_valid``
-   ``scan_out``                     none                0.6772 to 0.7068
+   ``scan_out``                     none                0.7068
    ===============================  ==================  ==================
 
 9. Delivered views
@@ -317,16 +322,24 @@ capacitance scaled by 1.12 and 0.88.
 The block is not signed off. The following items stand open, each with
 its figure:
 
-- The partition's mutant draw catches 25 of 30 mutants against a bar of
-  85% (run P15). No legal input tells the survivors from the design at the
-  ports. Because the partition is open, the top's sign-off is open on it
-  too (run T14), though every other check of the top passes there.
-- The clock insertion through both levels meets its window by 8 ps at the
-  late end (run T14). The top centres it with an offset between the
-  partition's views and flat timing measured on run T13; a change to the
-  partition's tree or to the views' clock transition needs it measured
-  again.
-- 43 of the partition's 153 input pin diodes are joined through a layer
-  above the pin's own (run P15), so a top route on that pin's layer is not
-  protected by the diode while its layer is etched. The top's guard diodes
-  were not moved to the lowest layer.
+- The partition's own testbench fails one run, ``+test=short_frames``
+  (run P22): after a full run, four runs of two beats of pair 0, each beat
+  in a new bin, at the closest spacing that the partition's port rules and
+  the top's frame rule allow, leave one write 5 cycles in the partition's
+  write queue, so that beat's sum reaches its accumulator word 16 cycles
+  after the top's input pin against the specification's 15. Every port
+  value stays correct (*Tororo-CORR verification*, section 7.7). The RTL
+  is frozen, so it was not changed. The partition's coverage is not
+  measured while that run fails, and the top's sign-off is open on the
+  partition (run T22), though every other check of the top passes there.
+- The clock insertion through both levels meets its window by 58 ps at
+  the early end and 31 ps at the late end (run T22). The top centres it
+  with an offset between the partition's views and flat timing measured
+  on run T13; a change to the partition's tree or to the views' clock
+  transition needs it measured again.
+- Flat timing across both levels leaves 2 ps of setup slack at the slow
+  corner, from ``out_ready`` to ``out_data[56]`` (run T22, the flow's
+  extraction; sign-off's own extraction reads +0.052 ns on the same
+  path). A
+  chip that drives ``out_ready`` later than its budget of 4.9 ns misses
+  that path.

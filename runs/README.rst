@@ -175,6 +175,14 @@ figure.
                        checkout
    T21   tororo_corr   T20f's flow, the same make        sign-off      +0.068    0         +0.042     0         0      -            top_guard_diodes, make_signoff_3eb28ce.txt
                        signoff, on P21
+   T22a  tororo_corr   Sizing for capacitance, on T21's  sign-off      +0.052    0         +0.042     0         -      -            top_shift_capacitance
+                       stage 5_3_eco                     (electrical,
+                                                         timing)
+   P22   corr_part     P21's flow, make signoff of       sign-off      +0.014    0         +0.057     0         0      1,065,545    make_signoff_cd7a9b5.txt
+                       commit cd7a9b5 from a clean
+                       checkout
+   T22   tororo_corr   T22a's flow, the same make        sign-off      +0.052    0         +0.042     0         0      -            top_shift_capacitance, make_signoff_cd7a9b5.txt
+                       signoff, on P22
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ============================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -234,6 +242,15 @@ again; it is not a run from a clean checkout. Sign-off slacks of T17 and
 T18 are those of the sign-off figures (setup 0.1673 and 0.16859 ns, hold
 0.039349 and 0.03864 ns).
 
+Runs P22 and T22 are the ``make signoff`` of commit cd7a9b5 from a clean
+checkout on an empty build folder (16:01 to 18:27 UTC), the release run
+of Release 1.1: partition OPEN on its bench run ``short_frames`` and
+coverage, top OPEN on ``levels`` alone, every own check passing (excerpt
+in ``make_signoff_cd7a9b5.txt``). The partition repeated run P21 byte for
+byte; the top differs from run T21 from its sizing stage on, which now
+holds every driver to its capacitance limit in shift mode too (trial T22a;
+*Top level: the scan enable's capacitance in shift mode*).
+
 Runs P20 and T20 are the ``make signoff`` of commit cd501c0 from a clean
 checkout on an empty build folder, the first release run of Release 1.1.
 Its partition signed off as trial P20b (every figure the same), and failed
@@ -279,4 +296,4 @@ partition necks meet. It was stopped and is not carried further.
 
 The pictures of the placed and routed layouts are in ``pictures/``: the
 routed ones (``top_route.png``, ``corr_part_route.png``) are those of runs
-T21 and P21, drawn by ``flow/scripts/picture.py`` from the final databases.
+T22 and P22, drawn by ``flow/scripts/picture.py`` from the final databases.

@@ -128,3 +128,24 @@ extra SDC file holding ``set_case_analysis 1 [get_pins u_decode/x]``, the
 session stopped with ``read_mode: unparsed case analysis``. The sizing
 stage's own undoing (section 3) is taken out again, since ``read_mode``
 does it.
+
+6. Release run of commit cd7a9b5 (runs P22 and T22)
+===================================================
+
+The ``make signoff`` of commit cd7a9b5, which carries sections 3 and 4,
+ran from a clean checkout on an empty build folder from 16:01 to 18:27
+UTC. The partition's final DEF and netlist are those of run P21, byte for
+byte, and the top's stages up to 5_2_route repeated run T21's reports
+pass for pass. The sizing stage upsized ``fanout5845`` as in trial T22a,
+and sign-off read:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+
+The worst capacitance in shift mode at the slow corner is now 557 fF
+against 600, at ``place4965/X``, as in func; ``fanout5845`` is an
+``sg13g2_buf_2`` and no longer the worst against its limit. Setup is +0.052 ns and hold
++0.042 ns; every own check passed (``make_signoff_cd7a9b5.txt``).

@@ -10,23 +10,22 @@ and 16 SRAM macros.
 
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
-**Status: not signed off.** Release 1.1 is not declared. Its release
-run, the `make signoff` of commit 3eb28ce from a clean checkout on an
-empty build folder (runs P21 and T21, 12:35 to 15:05 UTC on 2026-12-26),
+**Status: not signed off.** Release 1.1 is commit cd7a9b5. Its release
+run, the `make signoff` of that commit from a clean checkout on an empty
+build folder (runs P22 and T22, 16:01 to 18:27 UTC on 2026-12-26),
 printed `SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench,
-coverage` and `SIGNOFF FAIL tororo_corr (not signed off): 27 passed;
-failed: electrical, record; open: levels`. The top fails on one net in
-shift mode at the slow corner (312 fF against 300), which carries 32 of
-the antenna repair's diodes, and on its recorded power, which now adds
-the partitions' power from their own bench. The partition's own testbench
-catches 27 of 30 mutants and 19 of 20 in control logic, but its run
-`+test=short_frames` fails an assertion of the frozen RTL: a sum reaches
-its accumulator word 16 cycles after the top's input pin, against 15, in
-a sequence that the port rules allow, and coverage is not measured while
-it fails. Every miss is in `signoff/pending`. Every partition pin, input
-or output, has its diode joined on its own layer (357 of 357), the top
-places no guard diodes, and every own check of the run passed. Release
-1.0 (commit edbfc66, below) is the last release.
+coverage` and `SIGNOFF OPEN tororo_corr (not signed off): 29 passed;
+open: levels`, and every own check of the run passed. The one miss
+behind both: the partition's own testbench catches 27 of 30 mutants and
+19 of 20 in control logic, but its run `+test=short_frames` fails an
+assertion of the frozen RTL, since a sum reaches its accumulator word 16
+cycles after the top's input pin, against 15, in a sequence that the port
+rules allow; coverage is not measured while it fails, and the top is open
+on the partition. Both are in `signoff/pending`. Every partition pin,
+input or output, has its diode joined on its own layer (357 of 357), the
+top places no guard diodes, and the top's capacitance miss of run T21 is
+repaired at its cause (*Top level: the scan enable's capacitance in shift
+mode*).
 
 ## Targets and results
 
@@ -36,35 +35,37 @@ described in *Tororo-CORR runs*.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.014 ns, hold +0.057 ns, both modes, `scan_en` timed in shift (P19: +0.022 ns, +0.054 ns; Release 1.0, P15: +0.034 ns, +0.026 ns) | P21 (P20 the same) |
-| Clock, top level | as above | setup +0.068 ns, hold +0.042 ns, both modes (T19: +0.169 ns, +0.039 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T21 |
-| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.018 ns, hold +0.004 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (T17 and P18: +0.022 ns, +0.034 ns) | T21 and P21 |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.014 ns, hold +0.057 ns, both modes, `scan_en` timed in shift (P19: +0.022 ns, +0.054 ns; Release 1.0, P15: +0.034 ns, +0.026 ns) | P22 (P20 and P21 the same) |
+| Clock, top level | as above | setup +0.052 ns, hold +0.042 ns, both modes (T21: +0.068 ns, +0.042 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T22 |
+| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.002 ns, hold +0.004 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (T21: +0.018 ns, +0.004 ns) | T22 and P22 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run); 16 in one sequence of the partition bench (missed) | top bench, all runs; partition bench `+test=short_frames` |
 | Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12; 22,185 in all again in P15 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6; 7,519 in all again in T14 |
-| Partition utilization | 53% routed, within half a point | 53.0% routed (P19: 52.9%) | P21 |
+| Partition utilization | 53% routed, within half a point | 53.0% routed (P19: 52.9%) | P22 |
 | Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T14, P15 |
 | Channels between partitions | at most 40 um | 38.4 um | T14 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.458 to 5.069 ns, skew 0.610 ns (T17: 4.468 to 5.054 ns, 0.586 ns) | T21 and P21 |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.458 to 5.069 ns, skew 0.610 ns (T17: 4.468 to 5.054 ns, 0.586 ns) | T22 and P22 (T21 the same) |
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.73% | P21, T17 |
-| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole chip 276.2 mW with those partitions (T17: 116.2 mW) | P21, T21 |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P21 and T10b |
-| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P21, T21 |
-| Antennas | kit's limits | sign-off's check passes at both levels, the top without guard diodes | P21, T21 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.79% | P22, T22 |
+| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW) | P22, T22 |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P22 and T10b |
+| Slew, capacitance, fanout | Liberty limits in both modes at both corners | pass at both levels; the top's scan enable net that drove 312 fF against 300 in shift (T21) is upsized in the sizing stage | P22, T22 |
+| DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P22, T22 |
+| Antennas | kit's limits | sign-off's check passes at both levels, the top without guard diodes | P22, T22 |
 | Partition pin diodes | a diode beside each input, joined on the pin's layer or below | every one of 153 within 12 um of its pin; 110 joined on the pin's layer or below, 43 above (missed) | P15 |
-| Partition pin diodes, after the release | a diode beside every signal pin, input or output, joined on the pin's layer or below | 357 of 357 joined on the pin's layer, within 4.3 um (pass; inputs only in P16 to P19: 153 of 153) | P21 |
+| Partition pin diodes, after Release 1.0 | a diode beside every signal pin, input or output, joined on the pin's layer or below | 357 of 357 joined on the pin's layer, within 4.3 um (pass; inputs only in P16 to P19: 153 of 153) | P22 |
 | Top guard diodes | (retired with the output diodes) | 472 of 818 joined on Metal2 at the last reading (missed) | T17 |
-| Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails (100% and 100% before that run was added) | `make ci`, P21, T21 |
+| Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails (100% and 100% before that run was added) | `make ci`, P22, T22 |
 
-Runs P21 and T21 are the partition and top of the `make signoff` of
-commit 3eb28ce from a clean checkout on an empty build folder, with the
-project's own checks in the same run (excerpt in
-`runs/make_signoff_3eb28ce.txt`). Run P20, the partition of the earlier
-release run of commit cd501c0, gave the same partition figures. Runs P19
+Runs P22 and T22 are the partition and top of the Release 1.1 `make
+signoff` of commit cd7a9b5 from a clean checkout on an empty build
+folder, with the project's own checks in the same run (excerpt in
+`runs/make_signoff_cd7a9b5.txt`). Runs P21 and T21 are those of the
+earlier release run of commit 3eb28ce, whose partition P22 repeats
+exactly, and run P20, of commit cd501c0, gave the same partition figures. Runs P19
 and T19 are the partition and top of the `make signoff` of commit
 d59b1a5, and runs P18 and T17 those of commit 099fd87, both from a clean
 checkout. Runs P15 and T14 are the partition and top of the Release 1.0
@@ -121,16 +122,21 @@ P16 to T19*.
 
 ## Release 1.1
 
-Release 1.1 is meant to carry the partition's own testbench, the diodes at
-the partition's output pins with a true abstract, and the top without
-guard diodes. Its release run is the `make signoff` of commit 3eb28ce,
-run once from a clean checkout on an empty build folder (12:35 to 15:05
-UTC on 2026-12-26, 2 h 30 min beside other runs). It printed, among its
-stage lines (excerpt in `runs/make_signoff_3eb28ce.txt`):
+Release 1.1 is commit cd7a9b5. It carries the partition's own testbench,
+the diodes at the partition's output pins with a true abstract, the top
+without guard diodes, the antenna repair with diodes only, and the sizing
+stage that holds every driver of the routed top to its capacitance limit
+in both modes. **It is not signed off**: the partition is OPEN on its
+bench run `+test=short_frames` and on coverage, and the top is OPEN on
+`levels` because of it. Its `make signoff` was run once from a clean
+checkout of cd7a9b5 on an empty build folder (16:01 to 18:27 UTC on
+2026-12-26, 2 h 25 min, beside a second release run and a CI run), and
+printed, among its stage lines (excerpt in
+`runs/make_signoff_cd7a9b5.txt`):
 
 ```
 SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench, coverage; not applicable: lock, frozen, rebuilt, levels, faults
-SIGNOFF FAIL tororo_corr (not signed off): 27 passed; failed: electrical, record; open: levels; not applicable: lock, frozen, rebuilt, faults
+SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
 fourstate: PASS
 check_floorplan: 8 passed, 0 failed
 pin_diodes: PASS 357 signal pins
@@ -142,24 +148,22 @@ flat_timing: PASS 6_final shift slow
 flat_timing: PASS 6_final shift fast
 clock_tree: 16118 sinks, insertion min 4.458 max 5.069 mean 4.795 ns, skew 0.610 ns
 clock_tree: PASS 6_final slow
-make signoff: failed: signoff-top
+make signoff: every step passed
 ```
 
-The top's electrical check fails on `fanout5845/X` (312 fF against 300,
-shift mode, slow corner), whose net carries 32 diodes of the antenna
-repair, and its record check on the power figure (276.19 mW against
-116.22 recorded), which now adds each partition's power from the
-partition's own bench (*Top: guard diodes at the gates that the
-partitions drive*, section 11). Its DRC, LVS, antenna, slack (setup
-+0.068 ns, hold +0.042 ns), IR and bench checks passed. The release is
-therefore not declared. `make views` was run on the build folder of this
-run, but the committed integration notes and tables remain those of
-Release 1.0, since no release carries the new layout.
+The partition repeated run P21 exactly (the same final DEF and netlist).
+The top's figures are setup +0.052 ns, hold +0.042 ns, 276.2 mW, IR drop
+0.79%, with DRC, LVS, antennas and the electrical checks passing; its
+record check passed against the figures recorded on run T21. `make
+views`, run next on that build folder, wrote every view of both levels
+listed below and read the SDC back (2 min). The integration notes, the
+pin and budget tables and the pictures are those of runs T22 and P22.
 
-The first release run, of commit cd501c0 (runs P20 and T20), gave the same
-partition and was stopped in the top's detailed route, whose antenna
-repair's jumpers made the band's east column take over two hours (trials
-T20d and T20f).
+Before it, the release run of commit 3eb28ce (runs P21 and T21) gave the
+same partition, and a top that failed on one pin's capacitance in shift
+mode and on its recorded power; the first, of commit cd501c0 (runs P20
+and T20), was stopped in the top's detailed route (*Top: guard diodes at
+the gates that the partitions drive*, sections 7 to 11).
 
 ## RTL freeze and outlines
 
@@ -203,7 +207,16 @@ Closed:
   with them, the sign-off's antenna check passing without them (run T21);
 - the top's repair stage, which routes again only the nets it changes
   (run T17), and the tree buffer over its fanout limit, split by the
-  fanout stage (runs T18 and T19).
+  fanout stage (runs T18 and T19);
+- the top's scan enable net over its capacitance limit in shift mode
+  (312 fF against 300, run T21): the sizing stage upsizes every driver
+  over its limit with extracted parasitics in both modes (run T22), and
+  `read_mode` undoes the functional mode's case analysis before each
+  reading, which had hidden `scan_en`'s tree from every shift repair that
+  followed a functional reading in its session (commit d64f522, after the
+  release);
+- the top's recorded figures, recorded again on run T21 with the
+  partitions' own-bench power (276.19 mW), which run T22 matched.
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
@@ -224,14 +237,14 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   passes and cleared them in 14 minutes. Keeping the
   merge west of the column (trial T20m) and keeping the column free of
   cells (trial T20e) both broke the placement or the global route.
-- The top's capacitance miss and its recorded power (Release 1.1 above),
-  each in `signoff/pending`. Release 1.1 is not declared, and the
-  integration notes are those of Release 1.0.
-- The clock window is met with 68 ps at the early end and 45 ps at the
-  late end by the flat clock check (run T18: 4.468 to 5.055 ns). The
+- The clock window is met with 58 ps at the early end and 31 ps at the
+  late end by the flat clock check (run T22: 4.458 to 5.069 ns). The
   centring relies on the view-to-flat offset measured on run T13
   (-0.044 ns), which holds while the partition's tree and the views' clock
   transition stay as they are.
+- Flat timing across both levels leaves +0.002 ns of setup at the slow
+  corner from `out_ready` to `out_data[56]` (run T22, the flow's
+  extraction; sign-off's reads +0.052 ns on the same path).
 - The top's antenna repair does not relieve a net whose diodes the router
   joins above the violating layer (run T13's net `_4046_`; *Top level:
   placement, clock tree and routing*, section 15). The flow has no remedy
@@ -287,11 +300,10 @@ databases. It starts no flow stage, so `make final-part`, `make part-views`
 and `make final-top` come first, and it fails if an input is missing, if
 the partition's views are older than its final database, or if an input is
 rewritten while it runs. The views are never committed. The released ones
-were built from runs P15 and T14 (`make views` on the build folder of the
-Release 1.0 `make signoff` from a clean checkout of commit edbfc66, all
-files written and the SDC read back). `make views` also ran on the build
-folder of runs P21 and T21 (commit 3eb28ce), wrote every file and read
-the SDC back (`views exit 0`), but that run is not a release.
+were built from runs P22 and T22 (`make views` on the build folder of the
+Release 1.1 `make signoff` from a clean checkout of commit cd7a9b5, all
+files written and the SDC read back); those of Release 1.0 from runs P15
+and T14.
 
 | File | Made by |
 |---|---|
