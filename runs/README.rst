@@ -183,6 +183,11 @@ figure.
                        checkout
    T22   tororo_corr   T22a's flow, the same make        sign-off      +0.052    0         +0.042     0         0      -            top_shift_capacitance, make_signoff_cd7a9b5.txt
                        signoff, on P22
+   P23   corr_part     read_mode undoes the case         sign-off      +0.014    0         +0.057     0         0      1,065,545    make_signoff_d64f522.txt
+                       analysis, make signoff of
+                       commit d64f522
+   T23   tororo_corr   The same flow and make signoff,   sign-off      +0.051    0         +0.043     0         0      -            top_shift_capacitance, make_signoff_d64f522.txt
+                       on P23 (flat timing -0.001 ns)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ============================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -250,6 +255,14 @@ in ``make_signoff_cd7a9b5.txt``). The partition repeated run P21 byte for
 byte; the top differs from run T21 from its sizing stage on, which now
 holds every driver to its capacitance limit in shift mode too (trial T22a;
 *Top level: the scan enable's capacitance in shift mode*).
+
+Runs P23 and T23 are the ``make signoff`` of commit d64f522, after the
+release, from a clean checkout on an empty build folder (16:01 to 19:35
+UTC, beside runs P22 and T22): the same verdicts, the partition byte for
+byte as P22, but the project's flat timing check failing by 1 ps on the
+top's path from ``out_ready`` to ``out_data[56]`` (excerpt in
+``make_signoff_d64f522.txt``; *Top level: the scan enable's capacitance
+in shift mode*, section 7).
 
 Runs P20 and T20 are the ``make signoff`` of commit cd501c0 from a clean
 checkout on an empty build folder, the first release run of Release 1.1.

@@ -149,3 +149,49 @@ The worst capacitance in shift mode at the slow corner is now 557 fF
 against 600, at ``place4965/X``, as in func; ``fanout5845`` is an
 ``sg13g2_buf_2`` and no longer the worst against its limit. Setup is +0.052 ns and hold
 +0.042 ns; every own check passed (``make_signoff_cd7a9b5.txt``).
+
+7. Run of commit d64f522 (runs P23 and T23)
+===========================================
+
+The ``make signoff`` of commit d64f522, which carries section 5, ran from
+a clean checkout on an empty build folder beside the release run, from
+16:01 to 19:35 UTC. The partition's final DEF and netlist are again those
+of run P21: its stages that read shift after func found nothing more to
+repair. The top changed from its tree repair on. The routed repair stage
+now repaired ``scan_en``'s tree in shift (12 fanout and 21 capacitance
+violations found, 22 buffers, against 6, 20 and 10 in run T22), and the
+sizing stage then found no driver over its limit:
+
+.. code-block:: text
+
+   Drivers over their capacitance limit, extracted (pF)
+   Drivers upsized: 0
+
+Its detailed route took 91 minutes (run T22: 55), most of it in the
+single-thread passes of the band's east column. Sign-off read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench, coverage; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+   figures: ... power_mw=276.21 period_ns=8.33 setup_slack_ns=0.050553 hold_slack_ns=0.042581 ...
+
+with the worst capacitance in shift mode at the slow corner 266 fF
+against 300 (``smp_data[6]$_DFF_P_/Q``), and the record check passing
+against run T21's figures. The project's flat timing check failed by
+1 ps, on the path that was already the thinnest (run T22: +0.002 ns):
+
+.. code-block:: text
+
+   flat_timing: setup  func  slow   worst   -0.001 ns  from out_ready  to out_data[56]$_DFFE_PP_/D
+   flat_timing: FAIL 6_final func slow: setup WNS -0.001 ns
+   make signoff: failed: check-flat
+
+The path runs from the ``out_ready`` pin through its port buffer, a
+``nor2b``, a buffer, a ``nor2`` and three more buffers to the hold
+multiplexer of ``out_data[56]``;
+sign-off, which reads the top on the partition's timing views, gives it
++0.051 ns. Every other own check passed (excerpt in
+``make_signoff_d64f522.txt``). Run T23 is therefore not a release; Release
+1.1 stays at commit cd7a9b5 (runs P22 and T22), and the thin port path is
+listed as open. No fix was tried for it in this session.

@@ -214,7 +214,8 @@ Closed:
   `read_mode` undoes the functional mode's case analysis before each
   reading, which had hidden `scan_en`'s tree from every shift repair that
   followed a functional reading in its session (commit d64f522, after the
-  release);
+  release; its `make signoff`, runs P23 and T23, gives the same sign-off
+  verdicts, with the flat check below);
 - the top's recorded figures, recorded again on run T21 with the
   partitions' own-bench power (276.19 mW), which run T22 matched.
 
@@ -244,7 +245,10 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   transition stay as they are.
 - Flat timing across both levels leaves +0.002 ns of setup at the slow
   corner from `out_ready` to `out_data[56]` (run T22, the flow's
-  extraction; sign-off's reads +0.052 ns on the same path).
+  extraction; sign-off's reads +0.052 ns on the same path). The `make
+  signoff` of commit d64f522 after the release (runs P23 and T23) read
+  -0.001 ns there, and its flat check failed (`make signoff: failed:
+  check-flat`); sign-off read +0.051 ns. No fix was tried.
 - The top's antenna repair does not relieve a net whose diodes the router
   joins above the violating layer (run T13's net `_4046_`; *Top level:
   placement, clock tree and routing*, section 15). The flow has no remedy
