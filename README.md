@@ -199,12 +199,12 @@ Closed:
   T14);
 - the top's antenna, slew and fanout capacitance misses of run T13, each
   fixed at its cause (run T14);
-- the partition's mutant draw, 27 of 30 with its own testbench (run P21;
+- the partition's mutant draw, 27 of 30 with its own testbench (run P22;
   25 of 30 through the top's);
 - a diode beside every partition signal pin, input or output, joined on
   the pin's own layer, and an abstract whose diffusion counts only what
-  is joined there (run P21: 357 of 357); the top's guard diodes retired
-  with them, the sign-off's antenna check passing without them (run T21);
+  is joined there (run P22: 357 of 357); the top's guard diodes retired
+  with them, the sign-off's antenna check passing without them (run T22);
 - the top's repair stage, which routes again only the nets it changes
   (run T17), and the tree buffer over its fanout limit, split by the
   fanout stage (runs T18 and T19);
