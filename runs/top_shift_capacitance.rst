@@ -195,3 +195,15 @@ sign-off, which reads the top on the partition's timing views, gives it
 ``make_signoff_d64f522.txt``). Run T23 is therefore not a release; Release
 1.1 stays at commit cd7a9b5 (runs P22 and T22), and the thin port path is
 listed as open. No fix was tried for it in this session.
+
+The two readings of that path differ only in the register clock pin from
+which the input delay of ``out_ready`` counts. Sign-off's constraints
+(``timing/func/slow_1p08V_125C/effective.sdc`` of its run) take
+``cfg_data[64]$_DFF_P_/CLK``, whose clock arrives at 4.985 ns, and the
+flat check, which sees every register of both levels, takes
+``u_part3/u_accum.write_word[103]$_SDFF_PP0_/CLK`` at 5.037 ns; every
+cell and net delay of the data path is the same in both reports to the
+picosecond. The data path also carries a hold delay cell,
+``hold7629`` (``sg13g2_dlygate4sd3_1``, 0.621 ns), directly behind the
+pin, which a repair added for the pin's minimum budget of 0 ns; that cell
+is most of what the path spends beyond its logic.

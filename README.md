@@ -248,7 +248,10 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   extraction; sign-off's reads +0.052 ns on the same path). The `make
   signoff` of commit d64f522 after the release (runs P23 and T23) read
   -0.001 ns there, and its flat check failed (`make signoff: failed:
-  check-flat`); sign-off read +0.051 ns. No fix was tried.
+  check-flat`); sign-off read +0.051 ns. The two differ only in the
+  register that the input delay counts from (52 ps apart), and the path
+  carries a 0.62 ns hold delay cell behind the pin (*Top level: the scan
+  enable's capacitance in shift mode*, section 7). No fix was tried.
 - The top's antenna repair does not relieve a net whose diodes the router
   joins above the violating layer (run T13's net `_4046_`; *Top level:
   placement, clock tree and routing*, section 15). The flow has no remedy
