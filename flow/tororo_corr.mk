@@ -78,7 +78,7 @@ build/$(TOP)/4_1_cts.odb: build/$(TOP)/3_place.odb FORCE
 build/$(TOP)/4_cts.odb: build/$(TOP)/4_1_cts.odb FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/4_cts.log \
 	    build/$(TOP)/4_1_cts.odb $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) \
-	    flow/$(TOP)/cts_repair.tcl flow/$(TOP)/clock_measure.tcl \
+	    flow/$(TOP)/cts_repair.tcl flow/$(TOP)/clock_measure.tcl flow/$(TOP)/hold_points.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/cts_repair.tcl
 
 build/$(TOP)/5_1_grt.odb: build/$(TOP)/4_cts.odb FORCE
@@ -100,7 +100,7 @@ build/$(TOP)/5_2_route_slow.spef: build/$(TOP)/5_2_route.odb FORCE
 build/$(TOP)/5_3_eco.odb: build/$(TOP)/5_2_route.odb build/$(TOP)/5_2_route_slow.spef FORCE
 	@$(STAGE) $@ build/$(TOP)/logs/5_3_eco.log \
 	    build/$(TOP)/5_2_route.odb build/$(TOP)/5_2_route_slow.spef build/$(TOP)/5_2_route_fast.spef $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco.tcl $(TOP_ROUTE) \
-	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl \
+	    flow/scripts/reports.tcl flow/$(TOP)/clock_measure.tcl flow/$(TOP)/hold_points.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco.tcl
 
 build/$(TOP)/5_3_eco_slow.spef: build/$(TOP)/5_3_eco.odb FORCE
@@ -123,6 +123,7 @@ build/$(TOP)/5_5_hold.odb: build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.
 	@$(STAGE) $@ build/$(TOP)/logs/5_5_hold.log \
 	    build/$(TOP)/5_4_size.odb build/$(TOP)/5_4_size_slow.spef build/$(TOP)/5_4_size_fast.spef \
 	    $(PART_FLOW_VIEWS) $(TOP_COMMON) $(TOP_SDC) flow/$(TOP)/eco_hold.tcl $(TOP_ROUTE) flow/scripts/reports.tcl \
+	    flow/$(TOP)/hold_points.tcl \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_hold.tcl
 
 build/$(TOP)/5_5_hold_slow.spef: build/$(TOP)/5_5_hold.odb FORCE

@@ -43,7 +43,10 @@ foreach {name placement} $partitions {
         }
     }
 }
+source flow/tororo_corr/hold_points.tcl
+set port_nets [branching_port_nets]
 set_dont_touch $part_outputs
+set_dont_touch $port_nets
 puts "cts_repair: [llength $part_outputs] partition output nets left to the routed repairs"
 repair_timing -hold -hold_margin $hold_margin
 
@@ -56,6 +59,7 @@ read_mode shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $part_outputs
+unset_dont_touch $port_nets
 
 # ----------------------------------------------------------------------------
 # Legal placement

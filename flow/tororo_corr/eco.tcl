@@ -191,9 +191,13 @@ repair_design -slew_margin $eco_slew_margin -cap_margin 20
 read_timing func
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+source flow/tororo_corr/hold_points.tcl
+set port_nets [branching_port_nets]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing shift
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_touch $port_nets
 read_timing func
 
 # Only new and resized cells move in legalisation.

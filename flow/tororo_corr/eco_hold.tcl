@@ -104,9 +104,13 @@ read_timing shift
 repair_design -cap_margin $eco_cap_margin
 read_timing func
 repair_design -cap_margin $eco_cap_margin
+source flow/tororo_corr/hold_points.tcl
+set port_nets [branching_port_nets]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing shift
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_touch $port_nets
 read_timing func
 puts $channel ""
 puts $channel "Slack after the repair, new nets estimated from placement (ns)"
