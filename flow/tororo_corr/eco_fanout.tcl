@@ -60,21 +60,35 @@ set text [read $channel_in]
 close $channel_in
 file delete $violators_file
 set over {}
+set diode_only {}
 foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> inst_name pin_name limit fanout slack]} {
         continue
     }
+    # The database keeps a bracket inside a name escaped, and STA prints it bare
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         error "fanout: no instance $inst_name in the database"
     }
     set driver [$inst findITerm $pin_name]
     set net [$driver getNet]
-    lappend over [list $net $driver [expr {int($limit)}] [fanout_loads $net]]
+    set loads [fanout_loads $net]
+    if {[llength $loads] <= $limit} {
+        lappend diode_only "$inst_name/$pin_name $fanout ([llength $loads] without diodes)"
+        continue
+    }
+    lappend over [list $net $driver [expr {int($limit)}] $loads]
 }
 puts "fanout: [llength $over] drivers over their limit"
 puts $channel ""
 puts $channel "Drivers over their fanout limit: [llength $over]"
+puts $channel "Drivers over it only by their antenna diodes, left as they are: [llength $diode_only]"
+foreach line $diode_only {
+    puts $channel "  $line"
+}
 
 # Repairing marks nets for the global router, which needs its own state
 # first; Metal3 and Metal5 underated as in the other routed stages.
