@@ -31,6 +31,32 @@ set eco_thread_count    8
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+# Flat timing takes the port budgets from the register nearest the mean of
+# every register of both levels, and this session from the top's own
+# registers. On trial T24a's final database the flat reference lay
+# 0.055 ns later at the fast corner, so scan_out[17] held by +0.049 ns here
+# and missed flat timing by 0.006 ns. For the hold repair alone, every
+# output's minimum delay, one value in each mode's SDC, is moved by
+# port_flat_offset.
+set port_flat_offset 0.06
+proc tighten_output_hold {mode} {
+    global design port_flat_offset
+    set channel [open flow/sdc/${design}_$mode.sdc]
+    set text [read $channel]
+    close $channel
+    set budgets {}
+    foreach {line budget} [regexp -all -inline -line {^set_output_delay\s.*\s-min\s+(-?[0-9.]+)\s} $text] {
+        lappend budgets $budget
+    }
+    set budgets [lsort -unique -real $budgets]
+    if {[llength $budgets] != 1} {
+        error "eco_hold: expected one minimum output delay in the $mode SDC, found [llength $budgets]"
+    }
+    set budget [expr {[lindex $budgets 0] - $port_flat_offset}]
+    set_output_delay {*}[at_mean_arrival core_clk] -min $budget [all_outputs]
+    puts "eco_hold: outputs' minimum delay [lindex $budgets 0] ns taken as $budget ns for the hold repair in $mode"
+}
+
 # The extraction comes from a session of its own, since extracting drops
 # the router's patches from the open database. The placement estimate lies
 # under it, so that the nets the repair makes are timed with wire.
@@ -107,8 +133,10 @@ repair_design -cap_margin $eco_cap_margin
 source flow/tororo_corr/hold_points.tcl
 set port_nets [branching_port_nets]
 set_dont_touch $port_nets
+tighten_output_hold func
 repair_timing -hold -hold_margin $eco_hold_margin
 read_timing shift
+tighten_output_hold shift
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch $port_nets
 read_timing func
