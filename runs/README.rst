@@ -188,6 +188,17 @@ figure.
                        commit d64f522
    T23   tororo_corr   The same flow and make signoff,   sign-off      +0.051    0         +0.043     0         0      -            top_shift_capacitance, make_signoff_d64f522.txt
                        on P23 (flat timing -0.001 ns)
+   T24a  tororo_corr   Hold delays kept behind input     final (flat)  +0.055    0         -0.006     0         0      -            top_port_reference
+                       buffers that branch, from T23's
+                       stage 4_cts
+   T24b  tororo_corr   Output hold repaired against the  final (flat)  +0.055    0         +0.027     0         0      -            top_port_reference
+                       flat reference, on T24a's stage
+                       5_4_size
+   P24   corr_part     P23's flow, make signoff of       sign-off      +0.014    0         +0.057     0         0      1,065,545    make_signoff_fec5905.txt
+                       commit fec5905 from a clean
+                       checkout
+   T24   tororo_corr   T24b's flow, the same make        sign-off      +0.157    0         +0.048     0         0      -            top_port_reference, make_signoff_fec5905.txt
+                       signoff, on P24
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ============================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -255,6 +266,20 @@ in ``make_signoff_cd7a9b5.txt``). The partition repeated run P21 byte for
 byte; the top differs from run T21 from its sizing stage on, which now
 holds every driver to its capacitance limit in shift mode too (trial T22a;
 *Top level: the scan enable's capacitance in shift mode*).
+
+Runs P24 and T24 are the ``make signoff`` of commit fec5905, after the
+release, from a clean checkout on an empty build folder (20:25 UTC on
+2026-12-26 to 00:08 UTC on 2026-12-27). The checkout started at commit
+bcf2e3c and was moved forward twice while the top's routed stages ran,
+each time before the stages that read the changed files (*Top level:
+port paths against the flat reference*, section 7). The partition is
+again P22's byte for byte, the top's final DEF and netlist are those of
+trial T24b, the sign-off verdicts are those of Release 1.1, and every own
+check passed, with flat timing at +0.055 ns of setup and +0.027 ns of
+hold. Trials T24a and T24b ran the top's stages from 4_cts on a copy of
+run T23's build folder, whose partition and earlier top stages have the
+same content. Their figures are those of the flat check on their final
+databases.
 
 Runs P23 and T23 are the ``make signoff`` of commit d64f522, after the
 release, from a clean checkout on an empty build folder (16:01 to 19:35

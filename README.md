@@ -25,7 +25,10 @@ on the partition. Both are in `signoff/pending`. Every partition pin,
 input or output, has its diode joined on its own layer (357 of 357), the
 top places no guard diodes, and the top's capacitance miss of run T21 is
 repaired at its cause (*Top level: the scan enable's capacitance in shift
-mode*).
+mode*). The `make signoff` of the later commit fec5905 (runs P24 and T24,
+20:25 on 2026-12-26 to 00:08 UTC) gives the same two verdicts with every
+own check passing, and the top's port paths now hold in flat timing with
+margin (*Top level: port paths against the flat reference*).
 
 ## Targets and results
 
@@ -36,8 +39,8 @@ described in *Tororo-CORR runs*.
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.014 ns, hold +0.057 ns, both modes, `scan_en` timed in shift (P19: +0.022 ns, +0.054 ns; Release 1.0, P15: +0.034 ns, +0.026 ns) | P22 (P20 and P21 the same) |
-| Clock, top level | as above | setup +0.052 ns, hold +0.042 ns, both modes (T21: +0.068 ns, +0.042 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T22 |
-| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.002 ns, hold +0.004 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (T21: +0.018 ns, +0.004 ns) | T22 and P22 |
+| Clock, top level | as above | setup +0.157 ns, hold +0.048 ns, both modes (Release 1.1, T22: +0.052 ns, +0.042 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T24 |
+| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.055 ns, hold +0.027 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (Release 1.1, T22: +0.002 ns, +0.004 ns) | T24 and P24 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
 | Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run); 16 in one sequence of the partition bench (missed) | top bench, all runs; partition bench `+test=short_frames` |
@@ -47,10 +50,10 @@ described in *Tororo-CORR runs*.
 | Partition utilization | 53% routed, within half a point | 53.0% routed (P19: 52.9%) | P22 |
 | Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T14, P15 |
 | Channels between partitions | at most 40 um | 38.4 um | T14 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.458 to 5.069 ns, skew 0.610 ns (T17: 4.468 to 5.054 ns, 0.586 ns) | T22 and P22 (T21 the same) |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.459 to 5.075 ns, skew 0.616 ns (T22: 4.458 to 5.069 ns, 0.610 ns) | T24 and P24 |
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
-| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.79% | P22, T22 |
-| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW) | P22, T22 |
+| Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.77% (T22: 0.79%) | P22, T24 |
+| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW) | P22, T24 (T22 the same) |
 | Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P22 and T10b |
 | Slew, capacitance, fanout | Liberty limits in both modes at both corners | pass at both levels; the top's scan enable net that drove 312 fF against 300 in shift (T21) is upsized in the sizing stage | P22, T22 |
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P22, T22 |
@@ -60,9 +63,12 @@ described in *Tororo-CORR runs*.
 | Top guard diodes | (retired with the output diodes) | 472 of 818 joined on Metal2 at the last reading (missed) | T17 |
 | Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails (100% and 100% before that run was added) | `make ci`, P22, T22 |
 
-Runs P22 and T22 are the partition and top of the Release 1.1 `make
-signoff` of commit cd7a9b5 from a clean checkout on an empty build
-folder, with the project's own checks in the same run (excerpt in
+Runs P24 and T24 are the partition and top of the `make signoff` of
+commit fec5905, after the release, from a clean checkout on an empty
+build folder (excerpt in `runs/make_signoff_fec5905.txt`); P24 is P22
+byte for byte. Runs P22 and T22 are the partition and top of the Release
+1.1 `make signoff` of commit cd7a9b5 from a clean checkout on an empty
+build folder, with the project's own checks in the same run (excerpt in
 `runs/make_signoff_cd7a9b5.txt`). Runs P21 and T21 are those of the
 earlier release run of commit 3eb28ce, whose partition P22 repeats
 exactly, and run P20, of commit cd501c0, gave the same partition figures. Runs P19
@@ -217,7 +223,15 @@ Closed:
   release; its `make signoff`, runs P23 and T23, gives the same sign-off
   verdicts, with the flat check below);
 - the top's recorded figures, recorded again on run T21 with the
-  partitions' own-bench power (276.19 mW), which run T22 matched.
+  partitions' own-bench power (276.19 mW), which runs T22 and T24 matched;
+- the top's port paths in flat timing (commits bcf2e3c and fec5905, after
+  the release, run T24): the hold repairs put their delay behind an input
+  buffer that branches, so `out_ready`'s 0.62 ns hold cell for one
+  register no longer sits on its 64 setup paths (flat setup from
+  `out_ready` +0.221 ns, against -0.001 ns in run T23), and the last hold
+  repair aims each output's hold at the reference that flat timing takes,
+  55 ps later at the fast corner than the top's own (worst output hold
+  +0.027 ns, against -0.006 ns in trial T24a).
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
@@ -238,20 +252,26 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   passes and cleared them in 14 minutes. Keeping the
   merge west of the column (trial T20m) and keeping the column free of
   cells (trial T20e) both broke the placement or the global route.
-- The clock window is met with 58 ps at the early end and 31 ps at the
-  late end by the flat clock check (run T22: 4.458 to 5.069 ns). The
+- The clock window is met with 59 ps at the early end and 25 ps at the
+  late end by the flat clock check (run T24: 4.459 to 5.075 ns; run T22:
+  58 ps and 31 ps). The
   centring relies on the view-to-flat offset measured on run T13
   (-0.044 ns), which holds while the partition's tree and the views' clock
   transition stay as they are.
-- Flat timing across both levels leaves +0.002 ns of setup at the slow
-  corner from `out_ready` to `out_data[56]` (run T22, the flow's
-  extraction; sign-off's reads +0.052 ns on the same path). The `make
-  signoff` of commit d64f522 after the release (runs P23 and T23) read
-  -0.001 ns there, and its flat check failed (`make signoff: failed:
-  check-flat`); sign-off read +0.051 ns. The two differ only in the
-  register that the input delay counts from (52 ps apart), and the path
-  carries a 0.62 ns hold delay cell behind the pin (*Top level: the scan
-  enable's capacitance in shift mode*, section 7). No fix was tried.
+- In Release 1.1 (run T22), flat timing leaves +0.002 ns of setup from
+  `out_ready` to `out_data[56]` and +0.004 ns of hold at `out_last`, and
+  the `make signoff` of commit d64f522 (runs P23 and T23) failed its flat
+  check by 1 ps on the first. Both are fixed after the release (run T24,
+  above), not in the release.
+- The last hold repair's offset of 0.06 ns between the top's and the flat
+  reference is measured on two databases (52 ps at the slow corner in run
+  T23, 55 ps at the fast one in trial T24a) and needs measuring again
+  after a change to the clock tree. Its cause, the mean arrival of the
+  top's own registers lying under the mean of both levels, is not
+  changed, and input hold and output setup, which the offset loosens, are
+  not adjusted. The list of port nets kept from the hold repair counts
+  antenna diodes as loads, so `in_data[169]` is on it in the routed
+  stages (same effect, its input buffer being its only load).
 - The top's antenna repair does not relieve a net whose diodes the router
   joins above the violating layer (run T13's net `_4046_`; *Top level:
   placement, clock tree and routing*, section 15). The flow has no remedy
