@@ -342,4 +342,7 @@ its figure:
   extraction; sign-off's own extraction reads +0.052 ns on the same
   path). A
   chip that drives ``out_ready`` later than its budget of 4.9 ns misses
-  that path.
+  that path. The worst output hold in flat timing is +0.004 ns, at
+  ``out_last`` at the fast corner. The flow after the release holds the
+  same paths by +0.221 ns of setup and +0.027 ns of worst output hold
+  (run T24, commit fec5905), but its databases are not those delivered.
