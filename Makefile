@@ -32,7 +32,7 @@ SDC             = $$(ls flow/sdc/$*_*.sdc)
 
 .PHONY: FORCE synth-part floorplan-part gplace-part place-part part-abstract \
         cts-part route-part final-part part-views signoff-part check-part check-part-final \
-        early-part signoff ci
+        early-part signoff ci eco-rtl eco-function
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -127,6 +127,28 @@ build/%/6_final.png: build/%/6_final.odb FORCE
 	@$(STAGE) $@ build/$*/logs/6_final_png.log \
 	    build/$*/6_final.odb build/$*/6_final.def flow/scripts/picture.py \
 	    -- $(PYTHON_EXE) flow/scripts/picture.py build/$*/6_final.def $@ $(PART_CELL_LEFS)
+
+# ----------------------------------------------------------------------------
+# ECO of the partition
+# ----------------------------------------------------------------------------
+# The frozen RTL stays as it is. The ECO's patches go onto a copy, which
+# designs/corr_part_eco.json names.
+ECO            := corr_part_eco
+ECO_RTL        := build/eco/rtl
+
+$(ECO_RTL)/.patched: FORCE
+	@rm -rf build/eco
+	@mkdir -p $(ECO_RTL)
+	@cp rtl/*.sv $(ECO_RTL)/
+	@for patch in eco/*.patch; do patch -s -p1 -d build/eco < $$patch; done
+	@touch $@
+
+build/$(ECO)/1_synth.v: $(ECO_RTL)/.patched
+
+eco-rtl: $(ECO_RTL)/.patched
+
+eco-function: $(ECO_RTL)/.patched
+	signoff run signoff/$(ECO).toml --only design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
 
 # ----------------------------------------------------------------------------
 # Partition
