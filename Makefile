@@ -26,13 +26,13 @@ PART_CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=$(SRAM_
 # Inputs every OpenROAD stage of level $* reads
 COMMON          = designs/$*.json flow/$*/settings.tcl flow/scripts/load.tcl
 SOURCES         = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json)
-SDC             = $$(ls flow/sdc/$*_*.sdc)
+SDC             = $$(ls flow/sdc/$(or $(LEVEL_OF_$*),$*)_*.sdc)
 
 .SECONDARY:
 
 .PHONY: FORCE synth-part floorplan-part gplace-part place-part part-abstract \
         cts-part route-part final-part part-views signoff-part check-part check-part-final \
-        early-part signoff ci eco-rtl eco-function
+        early-part signoff signoff-part-all ci eco-rtl eco-function eco-route eco-final eco-views signoff-eco signoff-top-eco check-write-age check-eco check-top-eco
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -121,7 +121,7 @@ build/%/6_final.odb: build/%/5_3_eco.odb FORCE
 build/%/6_final.gds: build/%/6_final.odb FORCE
 	@$(STAGE) $@ build/$*/logs/6_final_gds.log \
 	    build/$*/6_final.odb build/$*/6_final.def flow/scripts/stream.py \
-	    -- $(PYTHON_EXE) flow/scripts/stream.py build/$*/6_final.def $@ $* $(PART_CELL_LEFS) $(PART_CELL_GDS)
+	    -- $(PYTHON_EXE) flow/scripts/stream.py build/$*/6_final.def $@ $(or $(LEVEL_OF_$*),$*) $(PART_CELL_LEFS) $(PART_CELL_GDS)
 
 build/%/6_final.png: build/%/6_final.odb FORCE
 	@$(STAGE) $@ build/$*/logs/6_final_png.log \
@@ -135,6 +135,7 @@ build/%/6_final.png: build/%/6_final.odb FORCE
 # designs/corr_part_eco.json names.
 ECO            := corr_part_eco
 ECO_RTL        := build/eco/rtl
+LEVEL_OF_$(ECO) := $(PART)
 
 $(ECO_RTL)/.patched: FORCE
 	@rm -rf build/eco
@@ -146,6 +147,92 @@ $(ECO_RTL)/.patched: FORCE
 build/$(ECO)/1_synth.v: $(ECO_RTL)/.patched
 
 eco-rtl: $(ECO_RTL)/.patched
+
+# The netlist change on the frozen partition's final database, which
+# make final-part builds first. The partition's last repair stage and its
+# finish follow as for any level.
+build/$(ECO)/5_route.odb: FORCE
+	@$(STAGE) $@ build/$(ECO)/logs/5_route.log \
+	    build/$(PART)/6_final.odb build/$(PART)/6_final_slow.spef build/$(PART)/6_final_fast.spef \
+	    designs/$(ECO).json flow/$(ECO)/settings.tcl flow/$(PART)/settings.tcl flow/scripts/load.tcl \
+	    flow/scripts/eco_read_ahead.tcl flow/scripts/reports.tcl $$(ls flow/sdc/$(PART)_*.sdc) \
+	    -- env DESIGN=$(ECO) $(OPENROAD) flow/scripts/eco_read_ahead.tcl
+
+eco-route: build/$(ECO)/5_3_eco.odb
+
+eco-final: build/$(ECO)/6_final.gds build/$(ECO)/6_final.png
+
+# The ECO's views, named as the partition's, for the top level
+eco-views: build/$(ECO)/6_final.odb
+	@$(STAGE) build/$(ECO)/6_final_pin_joins.txt build/$(ECO)/logs/pin_joins.log \
+	    build/$(ECO)/6_final.odb flow/scripts/pin_joins.py \
+	    -- $(OPENROAD) -python flow/scripts/pin_joins.py build/$(ECO)/6_final.odb \
+	    build/$(ECO)/6_final_pin_joins.txt
+	@for corner in $(CORNERS); do \
+	    $(STAGE) build/$(ECO)/$(PART)_$$corner.lib build/$(ECO)/logs/abstract_$$corner.log \
+	        build/$(ECO)/6_final.odb build/$(ECO)/6_final_$$corner.spef designs/$(ECO).json \
+	        flow/$(ECO)/settings.tcl flow/$(PART)/settings.tcl build/$(ECO)/6_final_pin_joins.txt \
+	        flow/scripts/load.tcl flow/scripts/abstract.tcl flow/sdc/$(PART)_*.sdc \
+	        -- env DESIGN=$(ECO) CORNER=$$corner STAGE=6_final $(OPENROAD) flow/scripts/abstract.tcl; \
+	done
+
+signoff-eco: build/$(ECO)/1_synth.v build/$(ECO)/6_final.gds
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO)
+
+# The top with the ECO's partition: the frozen top's database, assembled
+# with the ECO's partition GDS
+TOP_ECO        := tororo_corr_eco
+
+build/$(TOP_ECO)/6_final.gds: build/$(ECO)/6_final.gds FORCE
+	@$(STAGE) $@ build/$(TOP_ECO)/logs/6_final_gds.log \
+	    build/$(TOP)/6_final.def build/$(ECO)/6_final.gds flow/$(TOP)/gds.py \
+	    -- $(PYTHON_EXE) flow/$(TOP)/gds.py build/$(TOP)/6_final.def $@ \
+	    build/$(ECO)/6_final.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+
+signoff-top-eco: build/$(TOP_ECO)/6_final.gds
+	signoff run signoff/$(TOP_ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP_ECO)
+
+# The top's own checks with the ECO's partition. The top's chain report
+# takes the ECO's partition chains in place of the frozen ones.
+check-top-eco:
+	@mkdir -p build/checks/logs build/$(TOP_ECO)
+	env LEVEL=$(ECO) STAGE=6_final $(OPENROAD) tests/scan_shift/write_views.tcl > build/checks/logs/views_eco.log
+	env LEVEL=$(TOP) STAGE=6_final $(OPENROAD) tests/scan_shift/write_views.tcl > build/checks/logs/views_top_eco.log
+	awk 'NR == FNR { if (FNR > 1) part[$$1] = $$2; next } \
+	     FNR == 1 { print; next } \
+	     { inner = $$1 < 32 ? part[$$1 % 8] : 0; \
+	       printf "%-6d %7d %7d %9d  %-40s %s\n", $$1, $$3 + inner, $$3, inner, $$5, $$6 }' \
+	    build/$(ECO)/scan_chains.rpt build/$(TOP)/scan_chains.rpt > build/$(TOP_ECO)/scan_chains.rpt
+	env PART_NETLIST=build/checks/views/$(ECO)_6_final.v PART_REPORT=build/$(ECO)/scan_chains.rpt \
+	    TOP_NETLIST=build/checks/views/$(TOP)_6_final.v TOP_REPORT=build/$(TOP_ECO)/scan_chains.rpt \
+	    tests/scan_shift/run.sh $(TOP) 6_final
+	@set -o pipefail; status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        env PART_LEVEL=$(ECO) STAGE=6_final MODE=$$mode CORNER=$$corner $(CHECK_STA) tests/flat_timing.tcl \
+	            | tee build/checks/logs/flat_eco_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	env PART_LEVEL=$(ECO) STAGE=6_final CORNER=slow $(CHECK_STA) tests/clock_tree.tcl \
+	    | tee build/checks/logs/clock_eco_slow.log || status=1; \
+	exit $$status
+
+check-write-age: $(ECO_RTL)/.patched
+	tests/write_age/run.sh $(ECO_RTL)
+
+# The project's own checks that read the partition alone, on the ECO
+check-eco: $(ECO_RTL)/.patched
+	@mkdir -p build/checks/logs
+	tests/write_age/run.sh $(ECO_RTL)
+	tests/fourstate/run.sh $(ECO_RTL)
+	env DESIGN=$(PART) DATABASE=build/$(ECO)/6_final.odb $(OPENROAD) tests/check_floorplan.tcl
+	set -o pipefail; $(OPENROAD) -python tests/pin_diodes.py build/$(ECO)/6_final.odb \
+	    | grep -v '^\[INFO' | tee build/checks/logs/pin_diodes_eco.log
+	env LEVEL=$(ECO) STAGE=6_final $(OPENROAD) tests/scan_shift/write_views.tcl > build/checks/logs/views_eco.log
+	env PART_NETLIST=build/checks/views/$(ECO)_6_final.v PART_REPORT=build/$(ECO)/scan_chains.rpt \
+	    tests/scan_shift/run.sh $(PART) 6_final
 
 eco-function: $(ECO_RTL)/.patched
 	signoff run signoff/$(ECO).toml --only design,bench,coverage,mutants -j 4 --out build/signoff/eco_function
@@ -216,20 +303,28 @@ include flow/$(TOP).mk
 # run, and the target fails if any of them did.
 SIGNOFF_CHECKS := signoff-top check-fourstate check-part-final check-pin-diodes \
                   check-scan:CHECK_STAGE=6_final check-flat:CHECK_STAGE=6_final \
-                  check-clock:CLOCK_STAGE=6_final
+                  check-clock:CLOCK_STAGE=6_final signoff-top-eco check-eco check-top-eco
 SIGNOFF_PART_LOG := build/signoff/make_signoff_part.log
+
+# The frozen partition's sign-off, then ECO 1 on its database, beside the
+# top's flow
+signoff-part-all:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) eco-final eco-views signoff-eco || status=1; \
+	exit $$status
 
 signoff:
 	$(MAKE) final-part
 	$(MAKE) part-views
 	@mkdir -p $(dir $(SIGNOFF_PART_LOG)); rm -f $(SIGNOFF_PART_LOG).status; \
-	{ $(MAKE) signoff-part > $(SIGNOFF_PART_LOG) 2>&1; echo $$? > $(SIGNOFF_PART_LOG).status; } & \
+	{ $(MAKE) signoff-part-all > $(SIGNOFF_PART_LOG) 2>&1; echo $$? > $(SIGNOFF_PART_LOG).status; } & \
 	part=$$!; \
 	if $(MAKE) final-top; then top=0; else top=1; fi; \
 	wait $$part; \
-	echo "make signoff: signoff-part"; cat $(SIGNOFF_PART_LOG); \
+	echo "make signoff: signoff-part-all"; cat $(SIGNOFF_PART_LOG); \
 	failed=""; \
-	if [[ ! -f $(SIGNOFF_PART_LOG).status || $$(cat $(SIGNOFF_PART_LOG).status) != 0 ]]; then failed=" signoff-part"; fi; \
+	if [[ ! -f $(SIGNOFF_PART_LOG).status || $$(cat $(SIGNOFF_PART_LOG).status) != 0 ]]; then failed=" signoff-part-all"; fi; \
 	if [[ $$top != 0 ]]; then echo "make signoff: final-top failed"; exit 1; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    target=$${step%%:*}; setting=$$(echo $${step#*:} | grep = || true); \
@@ -242,14 +337,14 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The partition's bench, coverage and mutants run beside the rest, and the
-# target waits for them at the end.
+# The partition's bench, coverage and mutants run beside the rest, on the
+# frozen RTL and on ECO 1's, and the target waits for them at the end.
 CI_PART_LOG := build/signoff/ci_part.log
 
 ci:
 	@mkdir -p $(dir $(CI_PART_LOG))
-	signoff run signoff/$(PART).toml --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_part \
-	    > $(CI_PART_LOG) 2>&1 & part=$$!; \
+	{ signoff run signoff/$(PART).toml --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_part \
+	    && $(MAKE) eco-function check-write-age; } > $(CI_PART_LOG) 2>&1 & part=$$!; \
 	status=0; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top \
 	    && $(MAKE) check-fourstate \

@@ -50,7 +50,7 @@ if {!$::clock_tree_built} {
         Run on 4_cts or a later stage."
 }
 
-set report_dir build/checks/clock/${stage}_$corner
+set report_dir build/checks/clock/${stage}_$corner[expr {$part_level eq "corr_part" ? "" : "_$part_level"}]
 file mkdir $report_dir
 
 # Arrivals of the rising clock edge, early and late. The insertion delay of

@@ -55,17 +55,22 @@ set libraries [list \
 
 # Each level's own extraction for the corner is taken where the flow wrote
 # one (build/LEVEL/STAGE_CORNER.spef), else the parasitics of the views.
+# PART_LEVEL names another build of the partition, such as an ECO's.
+set part_level   corr_part
+if {[info exists ::env(PART_LEVEL)]} {
+    set part_level $::env(PART_LEVEL)
+}
 set view_dir     build/checks/views
-set part_netlist $view_dir/corr_part_${stage}_timing.v
+set part_netlist $view_dir/${part_level}_${stage}_timing.v
 set top_netlist  $view_dir/tororo_corr_${stage}_timing.v
-foreach level {corr_part tororo_corr} {
+foreach level [list $part_level tororo_corr] {
     set spef($level) build/$level/${stage}_$corner.spef
     if {![file exists $spef($level)]} {
         set spef($level) $view_dir/${level}_$stage.spef
     }
     puts "flat_timing: $level parasitics from $spef($level)"
 }
-set part_spef    $spef(corr_part)
+set part_spef    $spef($part_level)
 set top_spef     $spef(tororo_corr)
 set top_sdc      flow/sdc/tororo_corr_$mode.sdc
 set part_sdc     flow/sdc/corr_part_$mode.sdc
@@ -80,7 +85,7 @@ foreach file [concat $libraries [list $part_netlist $part_spef $top_netlist $top
     }
 }
 
-set report_dir build/checks/flat/${stage}_${mode}_$corner
+set report_dir build/checks/flat/${stage}_${mode}_$corner[expr {$part_level eq "corr_part" ? "" : "_$part_level"}]
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------

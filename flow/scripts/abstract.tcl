@@ -4,6 +4,9 @@
 
 source flow/scripts/load.tcl
 
+# An ECO's views carry the name of the level that it changes.
+set design $constraints_of
+
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output and the fast view hides hold misses at the top.
 set corner $::env(CORNER)

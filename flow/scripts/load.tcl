@@ -9,6 +9,11 @@ set out_dir  build/$design
 source flow/$design/settings.tcl
 set_thread_count $thread_count
 
+# An ECO reads the constraints of the level that it changes.
+if {![info exists constraints_of]} {
+    set constraints_of $design
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -111,8 +116,8 @@ proc save_checkpoint {name} {
 # case analysis that any mode of the design sets is undone first; a case
 # analysis that this reading does not parse stops the session.
 proc undo_case_analysis {} {
-    global design
-    foreach file [lsort [glob flow/sdc/${design}_*.sdc]] {
+    global constraints_of
+    foreach file [lsort [glob flow/sdc/${constraints_of}_*.sdc]] {
         set channel [open $file]
         set text [read $channel]
         close $channel
@@ -129,9 +134,9 @@ proc undo_case_analysis {} {
 }
 
 proc read_mode {mode} {
-    global design clock_wire_layer
+    global constraints_of clock_wire_layer
     undo_case_analysis
-    read_sdc flow/sdc/${design}_$mode.sdc
+    read_sdc flow/sdc/${constraints_of}_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     if {[info exists clock_wire_layer]} {
         set_wire_rc -clock -layer $clock_wire_layer

@@ -24,7 +24,7 @@ case $level in
 esac
 
 work=build/checks/scan/${level}_$stage
-if [[ -n ${PART_NETLIST:-}${TOP_NETLIST:-} ]]; then
+if [[ -n ${PART_NETLIST:-}${TOP_NETLIST:-}${PART_REPORT:-}${TOP_REPORT:-} ]]; then
     work=${work}_given
 fi
 mkdir -p "$work"
@@ -40,8 +40,8 @@ cells=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 part_netlist=${PART_NETLIST:-build/checks/views/corr_part_$stage.v}
 top_netlist=${TOP_NETLIST:-build/checks/views/tororo_corr_$stage.v}
-part_report=build/corr_part/scan_chains.rpt
-top_report=build/tororo_corr/scan_chains.rpt
+part_report=${PART_REPORT:-build/corr_part/scan_chains.rpt}
+top_report=${TOP_REPORT:-build/tororo_corr/scan_chains.rpt}
 
 inputs=("$cells" "$part_netlist" "$part_report" tests/scan_shift/scan_tb.sv
         "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
