@@ -222,17 +222,21 @@ check-top-eco:
 check-write-age: $(ECO_RTL)/.patched
 	tests/write_age/run.sh $(ECO_RTL)
 
-# The project's own checks that read the partition alone, on the ECO
+# The project's own checks that read the partition alone, on the ECO. Every
+# one runs before the verdict.
 check-eco: $(ECO_RTL)/.patched
 	@mkdir -p build/checks/logs
-	tests/write_age/run.sh $(ECO_RTL)
-	tests/fourstate/run.sh $(ECO_RTL)
-	env DESIGN=$(PART) DATABASE=build/$(ECO)/6_final.odb $(OPENROAD) tests/check_floorplan.tcl
+	@status=0; \
+	tests/write_age/run.sh $(ECO_RTL) || status=1; \
+	tests/fourstate/run.sh $(ECO_RTL) || status=1; \
+	env DESIGN=$(PART) DATABASE=build/$(ECO)/6_final.odb $(OPENROAD) tests/check_floorplan.tcl || status=1; \
 	set -o pipefail; $(OPENROAD) -python tests/pin_diodes.py build/$(ECO)/6_final.odb \
-	    | grep -v '^\[INFO' | tee build/checks/logs/pin_diodes_eco.log
-	env LEVEL=$(ECO) STAGE=6_final $(OPENROAD) tests/scan_shift/write_views.tcl > build/checks/logs/views_eco.log
+	    | grep -v '^\[INFO' | tee build/checks/logs/pin_diodes_eco.log || status=1; \
+	env LEVEL=$(ECO) STAGE=6_final $(OPENROAD) tests/scan_shift/write_views.tcl \
+	    > build/checks/logs/views_eco.log || status=1; \
 	env PART_NETLIST=build/checks/views/$(ECO)_6_final.v PART_REPORT=build/$(ECO)/scan_chains.rpt \
-	    tests/scan_shift/run.sh $(PART) 6_final
+	    tests/scan_shift/run.sh $(PART) 6_final || status=1; \
+	exit $$status
 
 eco-function: $(ECO_RTL)/.patched
 	signoff run signoff/$(ECO).toml --only design,bench,coverage,mutants -j 4 --out build/signoff/eco_function

@@ -195,7 +195,7 @@ set tie_net NULL
 proc reset_tie {near} {
     global tie_count tie_net
     if {$tie_count % 8 == 0} {
-        set tie_net [new_net eco_tie_hi_$tie_count]
+        set tie_net [new_net eco_tie_hi_net_$tie_count]
         new_cell sg13g2_tiehi eco_tie_hi_$tie_count $near [list L_HI $tie_net]
     }
     incr tie_count
@@ -291,7 +291,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
 set terms [concat $equal [list [pin_net $read_valid Q] [pin_net $read_start Q]]]
 set groups {}
 foreach {first count} {0 4 4 4 8 3} {
-    set net [new_net u_accum.eco_patch_term_$first]
+    set net [new_net u_accum.eco_patch_group_$first]
     set pins {}
     foreach pin [lrange {A B C D} 0 [expr {$count - 1}]] term [lrange $terms $first [expr {$first + $count - 1}]] {
         lappend pins $pin $term
@@ -525,6 +525,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 puts "eco: [llength [dict keys $chain_of]] scan flops before, chains now of [join [dict values $lengths] {, }]"
+
+# A net named like a cell makes the SPEF's internal nodes read as that
+# cell's pins, and a netlist reader refuses it.
+foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$block findInst [$net getName]] ne "NULL"} {
+            error "eco: net [$net getName] has the name of a cell"
+        }
+    }
+}
 
 puts "eco: [llength $eco_cells] cells added, $clock_buffers clock buffers copied, $patched_starts start-value pins moved"
 
