@@ -179,14 +179,19 @@ eco-views: build/$(ECO)/6_final.odb
 signoff-eco: build/$(ECO)/1_synth.v build/$(ECO)/6_final.gds
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO)
 
-# The top with the ECO's partition: the frozen top's database, assembled
-# with the ECO's partition GDS
+# The top with the ECO's partition: the frozen top's database with the
+# ECO's partition abstract, assembled with the ECO's partition GDS
 TOP_ECO        := tororo_corr_eco
 
-build/$(TOP_ECO)/6_final.gds: build/$(ECO)/6_final.gds FORCE
+build/$(TOP_ECO)/6_final.odb: FORCE
+	@$(STAGE) $@ build/$(TOP_ECO)/logs/6_final.log \
+	    build/$(TOP)/6_final.odb build/$(ECO)/$(PART).lef flow/$(TOP)/eco_assemble.tcl \
+	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_assemble.tcl
+
+build/$(TOP_ECO)/6_final.gds: build/$(TOP_ECO)/6_final.odb build/$(ECO)/6_final.gds FORCE
 	@$(STAGE) $@ build/$(TOP_ECO)/logs/6_final_gds.log \
-	    build/$(TOP)/6_final.def build/$(ECO)/6_final.gds flow/$(TOP)/gds.py \
-	    -- $(PYTHON_EXE) flow/$(TOP)/gds.py build/$(TOP)/6_final.def $@ \
+	    build/$(TOP_ECO)/6_final.def build/$(ECO)/6_final.gds flow/$(TOP)/gds.py \
+	    -- $(PYTHON_EXE) flow/$(TOP)/gds.py build/$(TOP_ECO)/6_final.def $@ \
 	    build/$(ECO)/6_final.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	    $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds

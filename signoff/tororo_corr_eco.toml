@@ -2,16 +2,17 @@
 # tororo_corr_eco.toml    Sign-off configuration of the top with ECO 1
 # ============================================================================
 
-# The frozen top's database with the ECO's partition. Limits, modes and
-# budgets are the top's. The top's own layout is not changed, so [frozen]
-# holds all of it; the assembled GDS takes the ECO's partition.
+# The frozen top's database with the ECO's partition abstract
+# (flow/tororo_corr/eco_assemble.tcl). Limits, modes and budgets are the
+# top's. The top's own layout is not changed, so [frozen] holds all of it;
+# the assembled GDS takes the ECO's partition.
 include  = ["signoff/tororo_corr.limits.toml", "signoff/tororo_corr_common.toml"]
 design   = "designs/tororo_corr_eco.json"
 patience = 3
 
 [files]
 synth = "build/tororo_corr/1_synth.v"
-odb   = "build/tororo_corr/6_final.odb"
+odb   = "build/tororo_corr_eco/6_final.odb"
 gds   = "build/tororo_corr_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
