@@ -2,42 +2,36 @@
 # eco_assemble.tcl    Top database with ECO 1's partition abstract
 # ============================================================================
 
-# The top's own cells and wires stay as frozen. Its four partition
-# instances take the ECO's abstract, whose pins are those of the frozen
-# one and whose obstructions follow the ECO's routing.
-set top_dir build/tororo_corr
+# The top's own cells and wires stay as frozen. The database is read again
+# from the frozen top's DEF, with the ECO's partition abstract in place of
+# the frozen one: its pins are the same, and its obstructions follow the
+# ECO's routing. A database holding both abstracts would keep the frozen
+# one as the partition's master.
+source flow/scripts/load.tcl
 set eco_dir build/tororo_corr_eco
 file mkdir $eco_dir
-read_db $top_dir/6_final.odb
-set db [ord::get_db]
 
-# The abstract is read under a library name of its own, beside the frozen
-# one that the database holds.
-file copy -force build/corr_part_eco/corr_part.lef $eco_dir/corr_part_eco.lef
-read_lef $eco_dir/corr_part_eco.lef
-set library [$db findLib corr_part_eco]
-if {$library eq "NULL"} {
-    error "eco_assemble: the ECO's abstract was not read"
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro [dict get $spec macros] {
+    if {$macro eq "corr_part"} {
+        read_lef build/corr_part_eco/corr_part.lef
+    } else {
+        read_lef [macro_view $macro lef slow]
+    }
 }
-set master [$library findMaster corr_part]
-if {$master eq "NULL"} {
-    error "eco_assemble: $eco_dir/corr_part_eco.lef has no macro corr_part"
-}
+read_def build/tororo_corr/6_final.def
 
-set swapped 0
+set partitions 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "corr_part" || [$inst getMaster] eq $master} {
-        continue
+    if {[[$inst getMaster] getName] eq "corr_part"} {
+        incr partitions
     }
-    if {![$inst swapMaster $master]} {
-        error "eco_assemble: [$inst getName] does not take the ECO's abstract"
-    }
-    incr swapped
 }
-if {$swapped != 4} {
-    error "eco_assemble: $swapped partition instances, expected 4"
+if {$partitions != 4} {
+    error "eco_assemble: $partitions partition instances, expected 4"
 }
-puts "eco_assemble: $swapped partition instances on the ECO's abstract"
+puts "eco_assemble: $partitions partition instances on the ECO's abstract"
 
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
