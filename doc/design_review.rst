@@ -29,7 +29,9 @@ The table lists every finding, with the fix now in the specification.
                    is lost. About one bin crossing in four                                                 assertion in ``part_accum`` in every run
                    loses a sample.                                                                         (11 cycles, 15 with a queued write). It fails
                                                                                                            in the partition bench's ``short_frames``
-                                                                                                           (16 cycles, no sample lost; open).
+                                                                                                           on the frozen RTL (16 cycles, no sample lost).
+                                                                                                           ECO 1's RTL passes it, the latest write in
+                                                                                                           cycle 15 (``make check-write-age``).
    R2    high      Configuration activates a slot while the    Sample blocks are blanked and counted, and  Bench runs ``reset`` (seeds 1 and 2), passing in
                    512-cycle clear sweep still runs; sweep     dumps held, until every sweep is done and   runs T24 and P24 (its own bench).
                    and samples fight for the port.             a slot is active (interface, 4.5).

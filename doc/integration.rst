@@ -332,6 +332,12 @@ its figure:
   is frozen, so it was not changed. The partition's coverage is not
   measured while that run fails, and the top's sign-off is open on the
   partition (run T22), though every other check of the top passes there.
+  ECO 1 (*Tororo-CORR ECO 1: accumulator read ahead*), made after the
+  release, meets the bound in every run. Its partition keeps the pins,
+  pin order and outline, and its views sit in ``build/corr_part_eco``
+  under the partition's name. Its figures (runs E6 and TE6) are not those
+  of the release views described here, and its routed utilization is
+  54.1% against 53%.
 - The clock insertion through both levels meets its window by 58 ps at
   the early end and 31 ps at the late end (run T22). The top centres it
   with an offset between the partition's views and flat timing measured

@@ -171,7 +171,8 @@ The macros cannot read and write in one cycle. The word of a segment is read
 two cycles ahead of its first accumulate cycle, because the macro's read data
 (6.42 ns at the slow corner) must go straight into a register at its pins.
 The running sum is written back in every cycle in which the port is not
-needed for a read.
+needed for a read. ECO 1 reads the word three cycles ahead, and holds the
+read data one cycle more (*Tororo-CORR ECO 1: accumulator read ahead*).
 
 The last write of a word is never dropped. When a read takes its cycle, the
 write waits in a two-entry write queue and is written in the next free cycle.

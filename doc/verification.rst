@@ -650,6 +650,14 @@ sends first (2, 1, 2, 2 or 1, 2, 2, 2, for example) and frames whose first
 one begins after a free cycle. The gate-level and mutant runs carry no
 assertions, so the run passes there.
 
+The project's check ``tests/write_age/run.sh`` runs the bench without its
+assertions and reads the latest write of each run. It gives cycle 16 in
+``+test=short_frames`` on the frozen RTL. ECO 1 (*Tororo-CORR ECO 1:
+accumulator read ahead*) reads each segment's word one cycle earlier, and
+on its RTL all twelve runs pass with their assertions, the latest write
+being in cycle 15. The three attempts that led to it are in the run record
+*Partition: read-ahead ECO*.
+
 7.8 What is not covered
 -----------------------
 
@@ -658,5 +666,6 @@ The scan inputs are held at 0 and ``scan_out`` is not checked. The
 are checked by the assertions in ``part_accum``, which every run carries.
 The sums reach their limits only in the words of pairs 0 and 1, in the one
 long run. Other values of ``PHASOR_BITS`` are not simulated. The coverage
-figure was not measured on this bench, because the sign-off command
-computes it only when every run passes.
+figure was not measured on this bench with the frozen RTL, because the
+sign-off command computes it only when every run passes. On ECO 1's RTL it
+is 100% of lines and branches.

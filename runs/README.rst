@@ -199,6 +199,22 @@ figure.
                        checkout
    T24   tororo_corr   T24b's flow, the same make        sign-off      +0.157    0         +0.048     0         0      -            top_port_reference, make_signoff_fec5905.txt
                        signoff, on P24
+   E1    corr_part     ECO 1 on the routed partition,    route         -         -         -          -         -      -            partition_read_ahead_eco
+                       first form (stale database)
+   E2    corr_part     Global route started after the    route         -         -         -          -         62     -            partition_read_ahead_eco
+                       change (stale database)
+   E3    corr_part     Comparison ahead of the address   route         -         -         -          -         0      -            partition_read_ahead_eco
+                       buffers, no cell removed
+                       (stale database)
+   E4    corr_part     Global route first again, scan    final         +0.041    0         +0.050     0         0      1,082,932    partition_read_ahead_eco
+                       shared out (stale database)
+   E5    corr_part     E4's flow on P24's database       sign-off      +0.052    0         +0.055     0         0      1,086,363    partition_read_ahead_eco
+                       (parasitics and gate-level
+                       read failed on net names)
+   E6    corr_part     E4's flow on P24's database,      sign-off      +0.052    0         +0.055     0         0      1,086,363    partition_read_ahead_eco
+                       nets named apart from cells
+   TE6   tororo_corr   T24's top with E6's partition     sign-off      +0.157    0         +0.048     0         0      -            partition_read_ahead_eco
+                       (flat +0.074 ns, +0.029 ns)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ============================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -266,6 +282,15 @@ in ``make_signoff_cd7a9b5.txt``). The partition repeated run P21 byte for
 byte; the top differs from run T21 from its sizing stage on, which now
 holds every driver to its capacitance limit in shift mode too (trial T22a;
 *Top level: the scan enable's capacitance in shift mode*).
+
+Runs E1 to E6 are ECO 1 on the frozen partition's final database
+(*Partition: read-ahead ECO*). E1 to E4 ran on a partition database of
+2026-12-24 left in the working build folder, older than the output-pin
+diodes, which the abstract stage refused after run E4. Run E5 was run E4's
+flow on run P24's database with nets named like their cells, and was
+stopped in sign-off. Run E6 is the same flow with those names changed, on a
+copy of run P24's build folder, and run TE6 is run T24's top database
+assembled with E6's partition. Neither is a clean-checkout run.
 
 Runs P24 and T24 are the ``make signoff`` of commit fec5905, after the
 release, from a clean checkout on an empty build folder (20:25 UTC on

@@ -11,24 +11,31 @@ and 16 SRAM macros.
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
 **Status: not signed off.** Release 1.1 is commit cd7a9b5. Its release
-run, the `make signoff` of that commit from a clean checkout on an empty
-build folder (runs P22 and T22, 16:01 to 18:27 UTC on 2026-12-26),
-printed `SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench,
-coverage` and `SIGNOFF OPEN tororo_corr (not signed off): 29 passed;
-open: levels`, and every own check of the run passed. The one miss
-behind both: the partition's own testbench catches 27 of 30 mutants and
-19 of 20 in control logic, but its run `+test=short_frames` fails an
-assertion of the frozen RTL, since a sum reaches its accumulator word 16
-cycles after the top's input pin, against 15, in a sequence that the port
-rules allow; coverage is not measured while it fails, and the top is open
-on the partition. Both are in `signoff/pending`. Every partition pin,
-input or output, has its diode joined on its own layer (357 of 357), the
-top places no guard diodes, and the top's capacitance miss of run T21 is
-repaired at its cause (*Top level: the scan enable's capacitance in shift
-mode*). The `make signoff` of the later commit fec5905 (runs P24 and T24,
-20:25 on 2026-12-26 to 00:08 UTC) gives the same two verdicts with every
-own check passing, and the top's port paths now hold in flat timing with
-margin (*Top level: port paths against the flat reference*).
+run (runs P22 and T22) printed `SIGNOFF OPEN corr_part (not signed off):
+27 passed; open: bench, coverage` and `SIGNOFF OPEN tororo_corr (not
+signed off): 29 passed; open: levels`, with every own check passing. The
+one miss behind both lies in the frozen RTL: in the partition bench's run
+`+test=short_frames`, one sum reaches its accumulator word 16 cycles after
+the top's input pin, against 15.
+
+ECO 1 (*Tororo-CORR ECO 1: accumulator read ahead*) reads each segment's
+word one cycle earlier. Its RTL passes every run of both benches, the
+latest write coming in cycle 15. Its layout is a script on the frozen
+partition's final database (run E6, on run P24's database), and the top
+is run T24's database with the ECO's partition (run TE6). Sign-off of the
+two ECO configurations, run with `--record` on a copy of run P24's build
+folder (excerpt in `runs/eco1_signoff.txt`), printed
+
+```
+SIGNOFF PASS corr_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS tororo_corr_eco: 31 passed; not applicable: rebuilt, faults, record
+```
+
+and every own check passed but one: the ECO raises the partition's routed
+utilization to 54.1%, against the specification's 53% within half a point
+(missed, in `signoff/pending`). `make signoff` now builds the ECO too, but
+it has not been run from a clean checkout since, so no release carries
+the ECO.
 
 ## Targets and results
 
@@ -38,30 +45,30 @@ described in *Tororo-CORR runs*.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.014 ns, hold +0.057 ns, both modes, `scan_en` timed in shift (P19: +0.022 ns, +0.054 ns; Release 1.0, P15: +0.034 ns, +0.026 ns) | P22 (P20 and P21 the same) |
-| Clock, top level | as above | setup +0.157 ns, hold +0.048 ns, both modes (Release 1.1, T22: +0.052 ns, +0.042 ns; Release 1.0, T14: +0.154 ns, +0.038 ns) | T24 |
-| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.055 ns, hold +0.027 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (Release 1.1, T22: +0.002 ns, +0.004 ns) | T24 and P24 |
+| Clock, partition | 8.33 ns (120 MHz) at the slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.014 ns, hold +0.057 ns, both modes, `scan_en` timed in shift (P19: +0.022 ns, +0.054 ns; Release 1.0, P15: +0.034 ns, +0.026 ns); ECO 1: setup +0.052 ns, hold +0.055 ns | P22 (P20 and P21 the same), E6 |
+| Clock, top level | as above | setup +0.157 ns, hold +0.048 ns, both modes (Release 1.1, T22: +0.052 ns, +0.042 ns; Release 1.0, T14: +0.154 ns, +0.038 ns); with ECO 1 the same | T24, TE6 |
+| Flat timing, both levels | no negative slack, partition ports within budget | setup +0.055 ns, hold +0.027 ns; 0 of 2,848 (func) and 2,856 (shift) port checks worse than the budget at either corner (Release 1.1, T22: +0.002 ns, +0.004 ns); with ECO 1: +0.074 ns, +0.029 ns, 0 port checks worse than the budget | T24 and P24, TE6 |
 | Throughput | at least 7.98 channel samples a cycle | 7.992 (`bench_samples_per_cycle`) | bench `+test=workload` |
 | Dump length | 6,144 cycles at full ready | 6,144 (`bench_dump_cycles`) | bench `+test=workload` |
-| Pin to accumulator write | at most 15 cycles | 11 cycles, 15 with a queued write (assertion in `part_accum`, every run); 16 in one sequence of the partition bench (missed) | top bench, all runs; partition bench `+test=short_frames` |
+| Pin to accumulator write | at most 15 cycles | frozen RTL: 11 cycles, 15 with a queued write, 16 in one sequence of the partition bench (missed); ECO 1: 15 at most in every run of the partition bench | top bench, all runs; `make check-write-age` (E6) |
 | Cells, all levels | about 81,000 | 84,826 logic cells (`all_levels_cells`) | T6 |
 | Partition cells | about 17,000 (ceiling 34,000) | 19,514 logic cells, 22,185 in all, 3,226 flops, PHASOR_BITS 7 | P12; 22,185 in all again in P15 |
 | Top-level own cells | about 7,000, corrected from 13,000 (ceiling 26,000) | 6,770 logic cells, 7,519 in all, 3,194 flops | T6; 7,519 in all again in T14 |
-| Partition utilization | 53% routed, within half a point | 53.0% routed (P19: 52.9%) | P22 |
+| Partition utilization | 53% routed, within half a point | 53.0% routed (P19: 52.9%); ECO 1: 54.1% (missed) | P22, E6 |
 | Die | about 1.6:1, at most 9,260,000 um2; partition at most 2,040,000 um2 | top 3,828.48 x 2,415.42 um (1.59:1, 9,247,400 um2); partition 1,874.88 x 1,084.86 um (2,033,980 um2) | T14, P15 |
 | Channels between partitions | at most 40 um | 38.4 um | T14 |
-| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.459 to 5.075 ns, skew 0.616 ns (T22: 4.458 to 5.069 ns, 0.610 ns) | T24 and P24 |
+| Clock insertion, both levels | 4.4 to 5.1 ns, skew at most 0.7 ns | 4.459 to 5.075 ns, skew 0.616 ns (T22: 4.458 to 5.069 ns, 0.610 ns); with ECO 1: 4.464 to 5.076 ns, skew 0.611 ns | T24 and P24, TE6 |
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
 | Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.77% (T22: 0.79%) | P22, T24 |
-| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW) | P22, T24 (T22 the same) |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474 | P22 and T10b |
+| Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW); with ECO 1: partition 64.4 mW, whole block 278.8 mW | P22, T24 (T22 the same), E6, TE6 |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; with ECO 1: partition 427 to 428, top longest 499 | P22 and T10b, E6, TE6 |
 | Slew, capacitance, fanout | Liberty limits in both modes at both corners | pass at both levels; the top's scan enable net that drove 312 fF against 300 in shift (T21) is upsized in the sizing stage | P22, T22 |
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P22, T22 |
 | Antennas | kit's limits | sign-off's check passes at both levels, the top without guard diodes | P22, T22 |
 | Partition pin diodes | a diode beside each input, joined on the pin's layer or below | every one of 153 within 12 um of its pin; 110 joined on the pin's layer or below, 43 above (missed) | P15 |
 | Partition pin diodes, after Release 1.0 | a diode beside every signal pin, input or output, joined on the pin's layer or below | 357 of 357 joined on the pin's layer, within 4.3 um (pass; inputs only in P16 to P19: 153 of 153) | P22 |
 | Top guard diodes | (retired with the output diodes) | 472 of 818 joined on Metal2 at the last reading (missed) | T17 |
-| Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails (100% and 100% before that run was added) | `make ci`, P22, T22 |
+| Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails on the frozen RTL; on ECO 1's RTL every run passes, lines and branches 100%, draw 27 of 30 and 19 of 20 | `make ci`, P22, T22, `make eco-function` |
 
 Runs P24 and T24 are the partition and top of the `make signoff` of
 commit fec5905, after the release, from a clean checkout on an empty
@@ -224,6 +231,11 @@ Closed:
   verdicts, with the flat check below);
 - the top's recorded figures, recorded again on run T21 with the
   partitions' own-bench power (276.19 mW), which runs T22 and T24 matched;
+- the 15-cycle write deadline in every partition bench run, by ECO 1:
+  the segment read one cycle earlier, with a hold register and a patch
+  for a write in the cycle after the read (RTL patch in `eco/`, layout by
+  `flow/scripts/eco_read_ahead.tcl` on the frozen partition's database,
+  runs E6 and TE6);
 - the top's port paths in flat timing (commits bcf2e3c and fec5905, after
   the release, run T24): the hold repairs put their delay behind an input
   buffer that branches, so `out_ready`'s 0.62 ns hold cell for one
@@ -235,15 +247,19 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
-- The partition bench's run `+test=short_frames`: after a full run, four
-  2-beat runs of pair 0 with a new bin at every beat, at the closest
-  spacing that the port rules allow, leave one write 5 cycles in the write
-  queue against 4, so the sum reaches its word 16 cycles after the top's
-  pin against 15 (*Tororo-CORR verification*, section 7.7). Every port
-  value stays correct. The RTL is frozen, so no fix was made. The
-  partition's coverage is not
-  measured while the run fails, and the top's `levels` check is open on
-  both.
+- The frozen RTL's miss in the partition bench's run
+  `+test=short_frames` (16 cycles against 15; *Tororo-CORR verification*,
+  section 7.7), which leaves the frozen partition OPEN on its bench and
+  coverage and the frozen top OPEN on `levels`. ECO 1 closes it at the RTL
+  and in the layout (runs E6 and TE6), but a release run of `make signoff`
+  with the ECO has not been made, and `make views` does not yet write the
+  ECO's hand-off views.
+- ECO 1's partition is at 54.1% routed utilization, against 53% within
+  half a point. Its outline stays as frozen, and the ECO adds 502 cells,
+  of which 193 are scan flops and 75 are the copy of the read register's
+  clock tree. ECO 1 is the smallest of three attempts that meet the
+  15-cycle bound at the RTL (*Partition: read-ahead ECO*), and meeting
+  both needs a larger outline, which is no ECO.
 - The band's east column at x = 2,110 um is at capacity (912 nets at
   global route in trial T20d). Without the guard diodes, the antenna
   repair's jumpers there made the detailed router's single-thread passes
@@ -286,6 +302,7 @@ Open, each with its figure in `signoff/pending` where it is a miss:
 | `doc/design_review.rst` | Review findings, fixes and the runs that cover them |
 | `doc/verification.rst` | Reference model, testbench checks and runs |
 | `doc/integration.rst` | Integration notes: outline, pins, clock, power, budgets, resets, scan, antennas, known misses |
+| `doc/eco.rst` | ECO 1: the accumulator read one cycle earlier, its cells, implementation and status |
 | `doc/integration_pins.rst`, `doc/partition_pins.rst` | Pin tables, generated by `make pin-tables` |
 | `doc/partition_budget.rst` | The partition's port budget by group and mode with each instance's worst margin, generated by `make budget-table` from the flat timing logs |
 | `runs/README.rst` | Table of runs and their records |
@@ -315,7 +332,10 @@ changes.
 | `make checks` | Four-state reset simulation, scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), and the partition's pin diodes, inputs and outputs, on its routed database (`make check-pin-diodes`) |
 | `make check-part`, `make check-part-final`, `make check-top-floorplan` | Floorplan, utilization and scan targets of the placed and routed partition, and of the top's floorplan |
 | `make views`, `make pin-tables` | Hand-off views of both levels from the final databases, and the pin tables |
-| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks on the final databases; fails if any step fails |
+| `make signoff` | Both levels from a clean checkout to GDS, ECO 1 on the partition beside the top's flow, then `signoff run` on each level and on each ECO configuration and the project's own checks on the final databases; fails if any step fails |
+| `make eco-function`, `make check-write-age` | Sign-off's function group and the write-deadline check on ECO 1's RTL (the frozen RTL with `eco/*.patch` applied in `build/eco/rtl`) |
+| `make eco-final`, `make eco-views`, `make signoff-eco` | ECO 1 on the frozen partition's final database, its final database, GDS and views, and its sign-off |
+| `make signoff-top-eco`, `make check-eco`, `make check-top-eco` | The top assembled with ECO 1's partition and its sign-off, and the own checks of both levels with it |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
 
