@@ -186,6 +186,7 @@ TOP_ECO        := tororo_corr_eco
 build/$(TOP_ECO)/6_final.odb: FORCE
 	@$(STAGE) $@ build/$(TOP_ECO)/logs/6_final.log \
 	    build/$(TOP)/6_final.def build/$(ECO)/$(PART).lef flow/$(TOP)/eco_assemble.tcl flow/scripts/load.tcl \
+	    $(CORNERS:%=build/$(TOP)/6_final_%.spef) \
 	    -- env DESIGN=$(TOP) $(OPENROAD) flow/$(TOP)/eco_assemble.tcl
 
 build/$(TOP_ECO)/6_final.gds: build/$(TOP_ECO)/6_final.odb build/$(ECO)/6_final.gds FORCE

@@ -2,13 +2,21 @@
 # views.mk    Hand-off views of both levels
 # ============================================================================
 
-VIEWS_DIR      := build/views
-VIEWS_LOGS     := $(VIEWS_DIR)/logs
+VIEWS_DIR      ?= build/views
+VIEWS_LOGS      = $(VIEWS_DIR)/logs
 VIEW_MODES     := func shift
-VIEW_INPUTS    := $(foreach level,$(PART) $(TOP),$(addprefix build/$(level)/, \
+
+# The builds that the views come from: the frozen levels, or ECO 1's
+# (make views-eco). The views keep the levels' names either way.
+VIEW_PART_BUILD ?= $(PART)
+VIEW_TOP_BUILD  ?= $(TOP)
+VIEW_BUILDS     = $(VIEW_PART_BUILD):$(PART) $(VIEW_TOP_BUILD):$(TOP)
+VIEW_PART_VIEWS = build/$(VIEW_PART_BUILD)/$(PART).lef \
+                  $(foreach corner,$(CORNERS),build/$(VIEW_PART_BUILD)/$(PART)_$(corner).lib)
+VIEW_INPUTS     = $(foreach level,$(VIEW_PART_BUILD) $(VIEW_TOP_BUILD),$(addprefix build/$(level)/, \
                   6_final.odb 6_final.odb.sha256 6_final.gds 6_final.v $(CORNERS:%=6_final_%.spef)))
 
-.PHONY: views pin-tables budget-table
+.PHONY: views views-eco pin-tables budget-table
 
 # ----------------------------------------------------------------------------
 # Views
@@ -16,60 +24,66 @@ VIEW_INPUTS    := $(foreach level,$(PART) $(TOP),$(addprefix build/$(level)/, \
 # The final files are checked, never made: a rule on them would start the
 # flow's stages, which may be running at the same time.
 #
-# The partition's Liberty and LEF are the ones make part-views wrote from
-# its final database. make ci rewrites them from the placed database, and
-# views older than the final database are refused. Earlier views are
-# removed first, so that a failed run leaves none behind.
+# The partition's Liberty and LEF are the ones make part-views (or make
+# eco-views) wrote from its final database. make ci rewrites them from the
+# placed database, and views older than the final database are refused.
+# Earlier views are removed first, so that a failed run leaves none behind.
 views:
 	rm -rf $(VIEWS_DIR)/$(PART) $(VIEWS_DIR)/$(TOP) $(VIEWS_LOGS)
-	@for file in $(VIEW_INPUTS) $(PART_VIEWS); do \
+	@for file in $(VIEW_INPUTS) $(VIEW_PART_VIEWS); do \
 	    if [[ ! -f $$file ]]; then echo "views: $$file is missing" >&2; exit 1; fi; \
 	done
-	@for file in $(PART_VIEWS); do \
-	    if [[ $$file -ot build/$(PART)/6_final.odb ]]; then \
-	        echo "views: $$file is older than build/$(PART)/6_final.odb, run make part-views" >&2; exit 1; \
+	@for file in $(VIEW_PART_VIEWS); do \
+	    if [[ $$file -ot build/$(VIEW_PART_BUILD)/6_final.odb ]]; then \
+	        echo "views: $$file is older than build/$(VIEW_PART_BUILD)/6_final.odb, run make part-views" >&2; exit 1; \
 	    fi; \
 	done
 	mkdir -p $(VIEWS_LOGS) $(VIEWS_DIR)/$(PART) $(VIEWS_DIR)/$(TOP)
 	touch $(VIEWS_LOGS)/started
-	cp $(PART_VIEWS) $(VIEWS_DIR)/$(PART)/
+	cp $(VIEW_PART_VIEWS) $(VIEWS_DIR)/$(PART)/
 
 	@echo "views: $(TOP) Liberty and LEF"
 	for corner in $(CORNERS); do \
 	    log=$(VIEWS_LOGS)/$(TOP)_views_$$corner.log; \
-	    env DESIGN=$(TOP) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR)/$(TOP) \
+	    env DESIGN=$(VIEW_TOP_BUILD) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR)/$(TOP) \
 	        $(OPENROAD) flow/views/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -h "^write_views:" $$log; \
 	done
 
 	@echo "views: GDS, netlists and parasitics"
-	for level in $(PART) $(TOP); do \
-	    cp build/$$level/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds; \
-	    cp build/$$level/6_final.v $(VIEWS_DIR)/$$level/$$level.v; \
+	for pair in $(VIEW_BUILDS); do \
+	    build=$${pair%%:*}; level=$${pair##*:}; \
+	    cp build/$$build/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds; \
+	    cp build/$$build/6_final.v $(VIEWS_DIR)/$$level/$$level.v; \
 	    for corner in $(CORNERS); do \
-	        cp build/$$level/6_final_$$corner.spef $(VIEWS_DIR)/$$level/$${level}_$$corner.spef; \
+	        cp build/$$build/6_final_$$corner.spef $(VIEWS_DIR)/$$level/$${level}_$$corner.spef; \
 	    done; \
 	done
 
 	@echo "views: SDC"
-	for level in $(PART) $(TOP); do \
+	for pair in $(VIEW_BUILDS); do \
+	    build=$${pair%%:*}; level=$${pair##*:}; \
 	    for mode in $(VIEW_MODES); do \
 	        log=$(VIEWS_LOGS)/$${level}_sdc_$$mode.log; \
-	        { env DESIGN=$$level MODE=$$mode VIEWS_DIR=$(VIEWS_DIR)/$$level \
+	        { env DESIGN=$$build MODE=$$mode VIEWS_DIR=$(VIEWS_DIR)/$$level \
 	              $(OPENROAD) flow/views/resolve_sdc.tcl && \
-	          env DESIGN=$$level MODE=$$mode VIEWS_DIR=$(VIEWS_DIR)/$$level \
+	          env DESIGN=$$build MODE=$$mode VIEWS_DIR=$(VIEWS_DIR)/$$level \
 	              $(OPENROAD) flow/views/check_sdc.tcl; } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	        grep -h "^resolve_sdc:\|^check_sdc:\|^worst slack" $$log; \
 	    done; \
 	done
 
 # A flow stage that rewrote an input meanwhile leaves views of two runs.
-	@changed=$$(find $(VIEW_INPUTS) $(PART_VIEWS) -newer $(VIEWS_LOGS)/started); \
+	@changed=$$(find $(VIEW_INPUTS) $(VIEW_PART_VIEWS) -newer $(VIEWS_LOGS)/started); \
 	if [[ -n $$changed ]]; then \
 	    echo "views: rewritten while the views were written: $$changed" >&2; \
 	    rm -rf $(VIEWS_DIR)/$(PART) $(VIEWS_DIR)/$(TOP); exit 1; \
 	fi
 	@ls -l $(VIEWS_DIR)/$(PART) $(VIEWS_DIR)/$(TOP)
+
+# ECO 1's hand-off views, from its partition and the top assembled with it
+views-eco:
+	$(MAKE) views VIEWS_DIR=build/views_eco VIEW_PART_BUILD=$(ECO) VIEW_TOP_BUILD=$(TOP_ECO)
 
 # ----------------------------------------------------------------------------
 # Pin tables

@@ -39,6 +39,11 @@ set corner_srams {
 # Kit memories come from the PDK, a hardened level from its own build folder.
 proc macro_view {macro kind corner} {
     global sram_dir corner_srams
+    # An ECO level may take a hardened level's views from another build.
+    set level_dir build/$macro
+    if {[info exists ::macro_dirs] && [dict exists $::macro_dirs $macro]} {
+        set level_dir [dict get $::macro_dirs $macro]
+    }
     if {[file exists $sram_dir/lef/$macro.lef]} {
         if {$kind eq "lef"} {
             return $sram_dir/lef/$macro.lef
@@ -46,14 +51,14 @@ proc macro_view {macro kind corner} {
         return $sram_dir/lib/${macro}_[dict get $corner_srams $corner].lib
     }
     if {$kind eq "lef"} {
-        return build/$macro/$macro.lef
+        return $level_dir/$macro.lef
     }
     # A level that closes against its partitions' port budgets reads their
     # budget views (flow/scripts/abstract.tcl).
     if {[info exists ::partition_timing] && $::partition_timing eq "budget"} {
-        return build/$macro/${macro}_${corner}_budget.lib
+        return $level_dir/${macro}_${corner}_budget.lib
     }
-    return build/$macro/${macro}_$corner.lib
+    return $level_dir/${macro}_$corner.lib
 }
 
 proc read_lefs {} {

@@ -35,3 +35,9 @@ puts "eco_assemble: $partitions partition instances on the ECO's abstract"
 
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
+write_verilog -remove_cells $fill_cells $eco_dir/6_final.v
+
+# The top's wires are the frozen ones, so are its extracted parasitics.
+foreach corner {slow typ fast} {
+    file copy -force build/tororo_corr/6_final_$corner.spef $eco_dir/6_final_$corner.spef
+}

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
+
+# An ECO's views carry the name of the level that it changes.
+set design $constraints_of
 # The hand-off is timed against the partitions' plain views, not the budget
 # views that the flow closes against.
 set ::partition_timing plain

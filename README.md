@@ -336,6 +336,7 @@ changes.
 | `make eco-function`, `make check-write-age` | Sign-off's function group and the write-deadline check on ECO 1's RTL (the frozen RTL with `eco/*.patch` applied in `build/eco/rtl`) |
 | `make eco-final`, `make eco-views`, `make signoff-eco` | ECO 1 on the frozen partition's final database, its final database, GDS and views, and its sign-off |
 | `make signoff-top-eco`, `make check-eco`, `make check-top-eco` | The top assembled with ECO 1's partition and its sign-off, and the own checks of both levels with it |
+| `make views-eco` | The hand-off views of ECO 1's partition and of the top assembled with it, into `build/views_eco` |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
 
