@@ -143,5 +143,5 @@ ECO cannot win it back.
 
 ``make signoff`` builds the ECO beside the top's flow and signs off both
 ECO configurations, but it has not yet been run from a clean checkout
-with them. ``make views`` writes the hand-off views of the frozen levels
-only.
+with them. ``make views-eco`` writes the ECO's hand-off views, named as the
+frozen levels' ones, into ``build/views_eco``.

@@ -263,7 +263,14 @@ The run was made with ``--record``, as the ECO had no recorded figures,
 so its record check wrote them and compared none (the whole output is in
 ``runs/eco1_signoff.txt``). Its power is 64.4 mW in the partition bench's
 workload run (run P22: 63.7 mW). A first run without ``--record`` gave
-the same 30 passing checks and failed only on the missing record.
+the same 30 passing checks and failed only on the missing record. Run
+again without ``--record`` once the figures were recorded (``make
+signoff-eco``), it printed:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS corr_part_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The project's own checks on it (``make check-eco``):
 
@@ -315,11 +322,21 @@ Its sign-off (``make signoff-top-eco``) printed:
 Its figures are those of run T24 but for power, 278.8 mW against 276.2 mW
 with the frozen partitions: setup +0.157 ns, hold +0.048 ns, 7,519 top
 cells. The ``levels`` check read E6's sign-off report, which says PASS.
+Run again without ``--record`` once the figures were recorded, after the
+partition's plain run above, it printed:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tororo_corr_eco: 32 passed; not applicable: rebuilt, faults
 
 7. What was not run
 ===================
 
 Runs E6 and TE6 are not a ``make signoff`` from a clean checkout: the
 flow that made them is committed, but they ran on a copy of run P24's
-build folder. ``make views`` does not yet write the ECO's hand-off views,
-and the integration notes and pin tables describe Release 1.1.
+build folder. ``make views-eco`` wrote every hand-off view of both levels
+from copies of their folders, and the resolved SDCs read the sign-off's
+slacks back (partition +0.052 ns and +0.181 ns, top +0.157 ns and
++0.253 ns). The integration notes and pin tables describe Release 1.1.

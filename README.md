@@ -23,12 +23,13 @@ word one cycle earlier. Its RTL passes every run of both benches, the
 latest write coming in cycle 15. Its layout is a script on the frozen
 partition's final database (run E6, on run P24's database), and the top
 is run T24's database with the ECO's partition (run TE6). Sign-off of the
-two ECO configurations, run with `--record` on a copy of run P24's build
-folder (excerpt in `runs/eco1_signoff.txt`), printed
+two ECO configurations on a copy of run P24's build folder, run first with
+`--record` and then again without it against the recorded figures
+(excerpt in `runs/eco1_signoff.txt`), printed
 
 ```
-SIGNOFF PASS corr_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-SIGNOFF PASS tororo_corr_eco: 31 passed; not applicable: rebuilt, faults, record
+SIGNOFF PASS corr_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS tororo_corr_eco: 32 passed; not applicable: rebuilt, faults
 ```
 
 and every own check passed but one: the ECO raises the partition's routed
@@ -252,8 +253,8 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   section 7.7), which leaves the frozen partition OPEN on its bench and
   coverage and the frozen top OPEN on `levels`. ECO 1 closes it at the RTL
   and in the layout (runs E6 and TE6), but a release run of `make signoff`
-  with the ECO has not been made, and `make views` does not yet write the
-  ECO's hand-off views.
+  with the ECO has not been made; `make views-eco` was tried on copies of
+  those runs' folders only.
 - ECO 1's partition is at 54.1% routed utilization, against 53% within
   half a point. Its outline stays as frozen, and the ECO adds 502 cells,
   of which 193 are scan flops and 75 are the copy of the read register's
