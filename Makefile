@@ -362,7 +362,8 @@ ci:
 	    && $(MAKE) early-part \
 	    && $(MAKE) part-views PART_VIEW_STAGE=3_place \
 	    && $(MAKE) early-top \
-	    && $(MAKE) check-top-floorplan \
+	    && $(MAKE) check-top \
+	    && tests/scan_shift/chain_limit_test.sh \
 	    && $(MAKE) check-part || status=1; \
 	wait $$part || status=1; \
 	echo "make ci: signoff run of $(PART)"; cat $(CI_PART_LOG); \

@@ -11,7 +11,7 @@ set_routing_layers -signal [join $signal_layers -]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Both modes hold scan_en by case analysis, and buffer_ports and
+# The functional mode holds scan_en by case analysis, and buffer_ports and
 # repair_design pass over a constant net. The enable's tree to every scan
 # flop and clock gate is built with the case lifted, and the SDC is read
 # again afterwards.

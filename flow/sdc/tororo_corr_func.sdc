@@ -17,7 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # scan_en is static in functional operation: the test controller holds it
 # at 0, so its tree to every scan mux, clock gate and partition is not timed
-# here. Shift mode times the chains with it held at 1.
+# here. Shift mode leaves it free and times it from its port.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

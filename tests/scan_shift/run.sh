@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh    Scan shift simulation of one level's placed netlist
+# run.sh    Scan chain limit and shift simulation of one level's netlist
 # ============================================================================
 #
 # Usage, from the project's root:
@@ -54,6 +54,13 @@ fi
 for file in "${inputs[@]}"; do
     [[ -s $file ]] || fail "$file is missing or empty"
 done
+
+# Every chain within the limit of 500 flops, before it is shifted at the
+# length that its report gives
+tests/scan_shift/chain_limit.sh corr_part "$part_report" || fail "a chain of $part_report is over its limit or unread"
+if [[ $level == tororo_corr ]]; then
+    tests/scan_shift/chain_limit.sh tororo_corr "$top_report" || fail "a chain of $top_report is over its limit or unread"
+fi
 
 # ----------------------------------------------------------------------------
 # Cell models
