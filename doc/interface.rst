@@ -132,6 +132,8 @@ The word holds four 8-bit phases, in turns times 256.
 
 A dispersion offset write (TARGET 2) uses ADDRESS bits 5:0 as the pair and
 writes bits 15:0 of each partition's PART_DATA word as that pair's offset.
+ADDRESS bits 15:8 of a phase table write and bits 15:6 of an offset write
+are ignored.
 
 A register write with an address not in the register map, or a write with
 TARGET 3, is ignored and counted in ``STRAY``.
@@ -164,9 +166,10 @@ readout. Every register is cleared by reset.
    0x0005   ``PRED_DIFF3``   31:0      Third forward difference
    =======  ===============  ========  ======================================
 
-A slot is active when ``ENABLE`` is 1, and the active slot is ``SLOT``.
-The phase table, the offsets and the predictor registers hold the values
-last written. The phase table keeps its contents through reset. The
+Value bits that the map does not list are ignored. A slot is active when
+``ENABLE`` is 1, and the active slot is ``SLOT``. The phase table and the
+offsets hold the values last written, and the predictor registers step as
+section 4.3 gives. The phase table keeps its contents through reset. The
 dispersion offsets are cleared by reset.
 
 4. Processing
@@ -300,7 +303,10 @@ A status packet is four beats long, with ``out_last`` high on the fourth.
    ======  =======  ===========================================================
 
 The counters are 32 bits wide, cleared by reset, and stop at 2^32 - 1. A
-status packet reports their values in the cycle of its first beat.
+status packet reports the counters and flags as they stand in the cycle in
+which the packet starts (section 6), at least 16 cycles after its request,
+so they include every event caused by a beat presented before the request
+and may include events caused by beats presented after it.
 
 6. Order of requests
 ====================
@@ -317,30 +323,37 @@ The table gives the outcome wherever requests meet on one resource.
    Phase table write to the active slot         Refused, counts in ``CFG_REFUSED``; the table is
                                                 unchanged. Writes to other slots are made.
    Dump request while a dump is requested or    Refused, counts in ``DUMP_REFUSED``.
-   in progress (up to its last transfer)
+   in progress (up to and including the cycle
+   of its last transfer)
    Dump request before ``READY`` or before a    Held, and started once every sweep is done and a
    slot was first activated after reset         slot has been activated. Blocks stay blanked.
-   Status request while one is waiting          Refused, counts in ``STATUS_REFUSED``. One request
-                                                can wait while a packet is sent.
+   Status request while one is waiting (not     Refused, counts in ``STATUS_REFUSED``. One request
+   yet started)                                 can wait while a packet is sent.
    Status request during a dump                 Waits; its packet is sent after the dump's last
                                                 beat. A status packet never interrupts a dump.
-   Dump and status request both waiting with    The status packet is sent first.
-   the output idle
+   Dump and status request both waiting (not    The status packet is started first.
+   yet started)
    ``out_ready`` low during a dump              The dump is held and the blanking of section 4.5
                                                 lasts until its last transfer.
    Sample blocks against a dump                 Section 4.5.
    ===========================================  =================================================
 
-A status packet or dump begins no earlier than 4 cycles after its request is
-presented. With the output idle, a status packet begins within 32 cycles of
-its request, and a dump's first beat within 48 cycles of its request (or of
-the cycle in which it can start, for a held request). The counters and the
-flags of a status packet are taken in one cycle between the request and the
-packet's first beat, so they may include events caused by beats presented
-after the request. A status request that arrives in the cycle in which the
-waiting one starts may be accepted or refused. Because a waiting status
-request goes first, status requests closer together than a status packet
-delay a dump for as long as they continue.
+A request waits until its packet starts. With the output idle, a status
+packet starts 16 cycles after its request and its first beat is presented 5
+cycles later; a dump starts 17 cycles after its request at the earliest (or
+after the cycle in which a held request can start) and its first beat is
+presented 13 cycles later. While a packet is on the output, the next one
+starts, once its own 16 or 17 cycles have passed, as soon as every beat of
+the packet ahead is in the output stage at the east pins, which holds five
+beats. A request presented in or after the cycle in which a packet starts
+waits behind that packet: one more status request can be accepted behind
+a started status packet, and a status request presented after a dump has
+started is sent after the dump's last beat. With the output idle, a status
+packet is started within 32 cycles of its request, and a dump is started
+and its first beat presented within 48 cycles of its request (or of the
+cycle in which a held request can start). Because a waiting status request
+goes first, status requests closer together than a status packet delay a
+dump for as long as they continue.
 
 7. Reset
 ========
@@ -355,10 +368,16 @@ waiting request and any packet in progress. It reaches the output stage at
 the east edge three cycles after the pin, so ``out_valid`` is low from the
 fourth cycle after ``rst_n`` is first sampled low until a status packet or
 dump is ready after reset. A beat transferred in the first three of those
-cycles belongs to a packet that is then lost. After reset, each partition clears its 512 accumulator words in
-a sweep of 512 cycles. ``READY`` is set when every sweep has finished, and
-blocks are blanked until 520 cycles after reset (section 4.5). The phase
-table keeps its contents, but no slot is active.
+cycles belongs to a packet that is then lost. A configuration write
+presented before ``rst_n`` is first sampled low is made.
+
+After reset, each partition clears its 512 accumulator words in a sweep of
+512 cycles. ``READY`` is set when every sweep has finished: with R the
+first cycle with ``rst_n`` high and the output idle, a status request
+presented in cycle R+500 or later reports ``READY`` = 1, and one presented
+in cycle R+499 or earlier reports 0. Blocks are blanked until 520 cycles
+after reset (section 4.5). The phase table keeps its contents, but no slot
+is active.
 
 8. Partition ports
 ==================
@@ -417,8 +436,11 @@ verified against them alone.
   beat may fall inside a run.
 - A run of fewer than 8 beats is followed by at least one cycle without a
   sample beat, and by at least two when it has fewer than 3 beats and
-  began after a cycle without one. This is the top level's frame rule of
-  section 4.4 as the partition sees it.
+  began after a cycle without one, except that such a run, when it ends a
+  top-level frame of 3 or more beats, may be followed by one cycle
+  without a sample beat (section 4.4: a frame of 9 or 10 beats, or of
+  512m+1 or 512m+2 beats, whose last run follows a cycle without a sample
+  beat, needs only the next header).
 - Register writes go to ``CONTROL`` (address 0, only ``SLOT`` is used) and
   ``SHIFT`` (address 1). A phase table write may address any slot, the
   active one included. The top level refuses writes to the active slot

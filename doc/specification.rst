@@ -463,9 +463,10 @@ cycles are counted as in section 3.
 9. Power
 ========
 
-The partition grid has Metal1 rails, Metal5 straps across the rows and the
-macros (joining the macros' Metal4 supply pins), and TopMetal1 straps as the
-partition's power pins. The top grid has rails and straps in the band and
+The partition grid has Metal1 rails that climb straight to TopMetal1
+straps, the partition's power pins, and Metal5 straps over the macros only
+(joining the macros' Metal4 supply pins to TopMetal1); Metal5 in the logic
+band carries signals. The top grid has rails and straps in the band and
 channels, and TopMetal2 straps over everything, joined to the partitions'
 TopMetal1. The static drop limit of 3% per rail is shared as 1.5% inside
 the partition and 1.5% at the top, since the drops of the two levels add.

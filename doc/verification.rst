@@ -157,15 +157,6 @@ bench takes the reading below.
    ============================================  ===================================================
    Point                                         Reading
    ============================================  ===================================================
-   Dump request in the cycle of the last         Refused, as a block starting in that cycle is
-   transfer                                      blanked
-   Dump and status request both waiting          The status packet must go first when its request
-                                                 came before the dump request, or while the dump
-                                                 could not start for at least 8 more cycles;
-                                                 otherwise either order is accepted
-   ``READY`` in a status packet                  0 when the first beat comes less than 512 cycles
-                                                 after reset, 1 when the request comes 530 or
-                                                 more cycles after it
    Segment rule in a blanked block               Nothing is dropped or counted in ``DROPPED``
    Frame of no sample beats                      Treated as a short frame, with a cycle left free
                                                  behind it
@@ -176,6 +167,16 @@ bench takes the reading below.
 
 This section is about the top-level bench. The partition bench's own limits
 are given in section 7.8.
+
+Two points that sections 6 and 7 of *Tororo-CORR interface* fix are checked
+more loosely than the interface states them. The order of a dump and a
+status request is checked only where the status request came before the
+dump request, or while the dump could not start for at least 8 more cycles;
+otherwise the bench accepts either order, where the interface fixes it by
+the cycle in which the dump starts. ``READY`` is checked as 0 when the
+status packet's first beat comes less than 512 cycles after reset and as 1
+when the request comes 530 or more cycles after it, not at the cycle R+500
+that the interface gives.
 
 The 32-bit counters never reach their limit of 2^32 - 1, so their upper bits
 are never set and their saturation is not simulated. The 24-bit sums reach
