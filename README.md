@@ -326,17 +326,17 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off `lock,design,bench,coverage,mutants` of the top and `design,bench,coverage,mutants` of the partition (beside the rest), the four-state reset check, the partition flow through placement, `signoff run --early` on both levels, the top's floorplan check, and the partition's floorplan and scan check |
+| `make ci` | The test command: sign-off `lock,design,bench,coverage,mutants` of the top and `design,bench,coverage,mutants` of the partition (beside the rest), the four-state reset check, the partition flow through placement, `signoff run --early` on both levels, the top's floorplan and scan check on the placed top (`make check-top`, every chain traced and held to 500 flops), the test of the chain limit check (`tests/scan_shift/chain_limit_test.sh`), and the partition's floorplan and scan check |
 | `make place-part`, `make place-top` | Synthesis to detailed placement of one level |
 | `make cts-part`, `make route-part`, `make final-part` | Clock tree, routing and GDS of the partition |
 | `make route-top`, `make final-top` | Clock tree, routing, the repair, resizing, hold and fanout stages on the routed database, and the assembled GDS of the top |
-| `make checks` | Four-state reset simulation, scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), and the partition's pin diodes, inputs and outputs, on its routed database (`make check-pin-diodes`) |
-| `make check-part`, `make check-part-final`, `make check-top-floorplan` | Floorplan, utilization and scan targets of the placed and routed partition, and of the top's floorplan |
+| `make checks` | Four-state reset simulation, scan chain limit (every chain of both levels' chain reports at most 500 flops, `tests/scan_shift/chain_limit.sh`) and scan shift, flat timing in both modes at both corners, clock tree (`CHECK_STAGE`, `CLOCK_STAGE` pick the stage), and the partition's pin diodes, inputs and outputs, on its routed database (`make check-pin-diodes`) |
+| `make check-part`, `make check-part-final`, `make check-top`, `make check-top-floorplan` | Floorplan, utilization and scan targets of the placed and routed partition, of the placed top and of the top's floorplan |
 | `make views`, `make pin-tables` | Hand-off views of both levels from the final databases, and the pin tables |
 | `make signoff` | Both levels from a clean checkout to GDS, ECO 1 on the partition beside the top's flow, then `signoff run` on each level and on each ECO configuration and the project's own checks on the final databases; fails if any step fails |
 | `make eco-function`, `make check-write-age` | Sign-off's function group and the write-deadline check on ECO 1's RTL (the frozen RTL with `eco/*.patch` applied in `build/eco/rtl`) |
 | `make eco-final`, `make eco-views`, `make signoff-eco` | ECO 1 on the frozen partition's final database, its final database, GDS and views, and its sign-off |
-| `make signoff-top-eco`, `make check-eco`, `make check-top-eco` | The top assembled with ECO 1's partition and its sign-off, and the own checks of both levels with it |
+| `make signoff-top-eco`, `make check-eco`, `make check-top-eco` | The top assembled with ECO 1's partition and its sign-off, and the own checks of both levels with it (the top's chain limit on the combined chain report among them) |
 | `make views-eco` | The hand-off views of ECO 1's partition and of the top assembled with it, into `build/views_eco` |
 
 CI runs `bash .ci/run`, which installs its packages and calls `make ci`.
