@@ -142,6 +142,8 @@ specification's 53% within half a point. The outline is frozen, so the
 ECO cannot win it back.
 
 ``make signoff`` builds the ECO beside the top's flow and signs off both
-ECO configurations, but it has not yet been run from a clean checkout
-with them. ``make views-eco`` writes the ECO's hand-off views, named as the
+ECO configurations. Its run from a clean checkout of commit 4cee915 on an
+empty build folder (runs E7 and TE7, Release 1.2) repeated runs E6 and
+TE6: ``SIGNOFF PASS`` for ``corr_part_eco`` and ``tororo_corr_eco``, and
+the same utilization miss. ``make views-eco`` writes the ECO's hand-off views, named as the
 frozen levels' ones, into ``build/views_eco``.

@@ -215,6 +215,16 @@ figure.
                        nets named apart from cells
    TE6   tororo_corr   T24's top with E6's partition     sign-off      +0.157    0         +0.048     0         0      -            partition_read_ahead_eco
                        (flat +0.074 ns, +0.029 ns)
+   P25   corr_part     P24's flow, make signoff of       sign-off      +0.014    0         +0.057     0         0      1,065,545    make_signoff_4cee915.txt
+                       commit 4cee915 from a clean
+                       checkout
+   E7    corr_part     E6's flow on P25, the same make   sign-off      +0.052    0         +0.055     0         0      1,086,363    make_signoff_4cee915.txt
+                       signoff
+   T25   tororo_corr   T24's flow, the same make         sign-off      +0.157    0         +0.048     0         0      -            make_signoff_4cee915.txt
+                       signoff, on P25
+   TE7   tororo_corr   T25's top with E7's partition,    sign-off      +0.157    0         +0.048     0         0      -            make_signoff_4cee915.txt
+                       the same make signoff (flat
+                       +0.074 ns, +0.029 ns)
    ====  ============  ================================  ============  ========  ========  =========  ========  =====  ===========  ============================================
 
 Runs P11 and P12 rebuilt the partition from synthesis with the flow of
@@ -291,6 +301,17 @@ flow on run P24's database with nets named like their cells, and was
 stopped in sign-off. Run E6 is the same flow with those names changed, on a
 copy of run P24's build folder, and run TE6 is run T24's top database
 assembled with E6's partition. Neither is a clean-checkout run.
+
+Runs P25, E7, T25 and TE7 are the ``make signoff`` of commit 4cee915
+from a clean checkout on an empty build folder, the first with ECO 1 in
+it (11:15 to 14:45 UTC on 2026-12-27, excerpt in
+``make_signoff_4cee915.txt``). They give the figures of runs P24, E6, T24
+and TE6: ``SIGNOFF OPEN`` for the frozen configurations on the frozen
+RTL's miss, ``SIGNOFF PASS`` for both ECO configurations, and every own
+check passing but the ECO partition's routed utilization (54.1%), so that
+the run ends ``make signoff: failed: check-eco``. All four
+configurations passed their record checks against the recorded figures
+(16 of 16 items at the partition, 17 of 17 at the top).
 
 Runs P24 and T24 are the ``make signoff`` of commit fec5905, after the
 release, from a clean checkout on an empty build folder (20:25 UTC on

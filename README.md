@@ -10,33 +10,29 @@ and 16 SRAM macros.
 
 ![Routed top level tororo_corr](runs/pictures/top_route.png)
 
-**Status: not signed off.** Release 1.1 is commit cd7a9b5. Its release
-run (runs P22 and T22) printed `SIGNOFF OPEN corr_part (not signed off):
-27 passed; open: bench, coverage` and `SIGNOFF OPEN tororo_corr (not
-signed off): 29 passed; open: levels`, with every own check passing. The
-one miss behind both lies in the frozen RTL: in the partition bench's run
-`+test=short_frames`, one sum reaches its accumulator word 16 cycles after
-the top's input pin, against 15.
-
-ECO 1 (*Tororo-CORR ECO 1: accumulator read ahead*) reads each segment's
-word one cycle earlier. Its RTL passes every run of both benches, the
-latest write coming in cycle 15. Its layout is a script on the frozen
-partition's final database (run E6, on run P24's database), and the top
-is run T24's database with the ECO's partition (run TE6). Sign-off of the
-two ECO configurations on a copy of run P24's build folder, run first with
-`--record` and then again without it against the recorded figures
-(excerpt in `runs/eco1_signoff.txt`), printed
+**Status: `SIGNOFF PASS` with ECO 1; the frozen configurations are
+OPEN, and one own check is missed.** Release 1.2 is commit 4cee915. Its
+`make signoff`, from a clean checkout on an empty build folder (runs P25,
+E7, T25 and TE7; excerpt in `runs/make_signoff_4cee915.txt`), printed
 
 ```
-SIGNOFF PASS corr_part_eco: 31 passed; not applicable: rebuilt, levels, faults
-SIGNOFF PASS tororo_corr_eco: 32 passed; not applicable: rebuilt, faults
+SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench, coverage; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS corr_part_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+SIGNOFF PASS tororo_corr_eco: 31 passed; not applicable: lock, rebuilt, faults
+make signoff: failed: check-eco
 ```
 
-and every own check passed but one: the ECO raises the partition's routed
-utilization to 54.1%, against the specification's 53% within half a point
-(missed, in `signoff/pending`). `make signoff` now builds the ECO too, but
-it has not been run from a clean checkout since, so no release carries
-the ECO.
+The frozen partition and top stay OPEN on a miss in the frozen RTL: in the
+partition bench's run `+test=short_frames`, one sum reaches its
+accumulator word 16 cycles after the top's input pin, against 15. ECO 1
+(*Tororo-CORR ECO 1: accumulator read ahead*) reads each segment's word
+one cycle earlier, as a script on the frozen partition's final database;
+the ECO configurations `corr_part_eco` and `tororo_corr_eco` are the
+design that `make views-eco` hands off. Every own check passed but one:
+the ECO raises the partition's routed utilization to 54.1%, against the
+specification's 53% within half a point (in `signoff/pending`), and that
+check's failure ends the run.
 
 ## Targets and results
 
@@ -62,7 +58,7 @@ described in *Tororo-CORR runs*.
 | Partition clock | (part of the above) | 2.134 to 2.793 ns from its pin (spread 0.660 ns) | P15 |
 | Static IR drop | 1.5% in the partition, 1.5% at the top | partition 0.13% at the partition bench's power (0.07% at the top bench's, P19), top 0.77% (T22: 0.79%) | P22, T24 |
 | Power | (no target) | partition 63.7 mW in the partition bench's full-rate workload run (23.6 mW from the top bench's activity, P19); whole block 276.2 mW with those partitions (T17: 116.2 mW); with ECO 1: partition 64.4 mW, whole block 278.8 mW | P22, T24 (T22 the same), E6, TE6 |
-| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; with ECO 1: partition 427 to 428, top longest 499 | P22 and T10b, E6, TE6 |
+| Scan chains | at most 500 flops | partition 8 of 403 to 404; top 34, longest 474; with ECO 1: partition 427 to 428, top longest 499; every chain of both final tops held to 500 by `tests/scan_shift/chain_limit.sh` in `make signoff` (`check-scan`, `check-top-eco`), and the placed top's chains, traced, by `make check-top` in CI | P25 and T25, E7 and TE7 (`make signoff` of 4cee915) |
 | Slew, capacitance, fanout | Liberty limits in both modes at both corners | pass at both levels; the top's scan enable net that drove 312 fF against 300 in shift (T21) is upsized in the sizing stage | P22, T22 |
 | DRC, LVS | no marker | pass at both levels, the top on the assembled GDS with all four partitions | P22, T22 |
 | Antennas | kit's limits | sign-off's check passes at both levels, the top without guard diodes | P22, T22 |
@@ -71,8 +67,12 @@ described in *Tororo-CORR runs*.
 | Top guard diodes | (retired with the output diodes) | 472 of 818 joined on Metal2 at the last reading (missed) | T17 |
 | Verification | coverage 90%, mutants 85% and 70% | top bench: lines 99.6%, branches 99.5%, draw 28 of 30 and 17 of 20; partition bench: draw 27 of 30 and 19 of 20, coverage not measured while `+test=short_frames` fails on the frozen RTL; on ECO 1's RTL every run passes, lines and branches 100%, draw 27 of 30 and 19 of 20 | `make ci`, P22, T22, `make eco-function` |
 
-Runs P24 and T24 are the partition and top of the `make signoff` of
-commit fec5905, after the release, from a clean checkout on an empty
+Runs P25, E7, T25 and TE7 are the frozen partition, ECO 1's partition,
+the frozen top and the top with ECO 1 of the Release 1.2 `make signoff` of
+commit 4cee915 from a clean checkout on an empty build folder (excerpt in
+`runs/make_signoff_4cee915.txt`); they repeat the figures of runs P24, E6,
+T24 and TE6, which the table cites. Runs P24 and T24 are the partition and
+top of the `make signoff` of commit fec5905, after the release, from a clean checkout on an empty
 build folder (excerpt in `runs/make_signoff_fec5905.txt`); P24 is P22
 byte for byte. Runs P22 and T22 are the partition and top of the Release
 1.1 `make signoff` of commit cd7a9b5 from a clean checkout on an empty
@@ -179,6 +179,44 @@ mode and on its recorded power; the first, of commit cd501c0 (runs P20
 and T20), was stopped in the top's detailed route (*Top: guard diodes at
 the gates that the partitions drive*, sections 7 to 11).
 
+## Release 1.2
+
+Release 1.2 is commit 4cee915. It carries ECO 1 on the frozen partition
+and the top assembled with it, built by `make signoff` beside the frozen
+levels, and the scan chain limit held on both final tops and on the placed
+top in CI. Its `make signoff` was run once from a clean checkout of
+4cee915 on an empty build folder (11:15 to 14:45 UTC on 2026-12-27, 3 h
+30 min) and printed, among its stage and check lines (excerpt in
+`runs/make_signoff_4cee915.txt`):
+
+```
+SIGNOFF OPEN corr_part (not signed off): 27 passed; open: bench, coverage; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF PASS corr_part_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+SIGNOFF OPEN tororo_corr (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+SIGNOFF PASS tororo_corr_eco: 31 passed; not applicable: lock, rebuilt, faults
+chain_limit: PASS tororo_corr build/tororo_corr/scan_chains.rpt: 34 chains, longest 474 (chain 0), at most 500
+chain_limit: PASS tororo_corr build/tororo_corr_eco/scan_chains.rpt: 34 chains, longest 499 (chain 0), at most 500
+FAIL utilization_routed: 54.1% routed, target 53% within half a point
+clock_tree: 16890 sinks, insertion min 4.464 max 5.076 mean 4.793 ns, skew 0.611 ns
+make signoff: failed: check-eco
+```
+
+Every other own check passed on both the frozen and the ECO databases:
+four-state reset, floorplan of the frozen partition (8 of 8), pin diodes
+(357 of 357), the write deadline by cycle 15 in every run on the ECO's
+RTL, scan shift at both levels, flat timing in both modes at both corners
+(frozen +0.055 / +0.027 ns, with ECO 1 +0.074 / +0.029 ns) and the clock
+window. The partition repeated run P24's figures (setup +0.014 ns, hold
++0.057 ns, 63.7 mW), the top run T24's (+0.157 / +0.048 ns, 276.2 mW),
+and the ECO configurations those of runs E6 and TE6 (partition +0.052 /
++0.055 ns, 64.4 mW; top 278.8 mW). `lock` is not applicable in a checkout
+outside the working tree. `make views` and then `make views-eco`, run
+next on that build folder, wrote every view of both levels, frozen and
+with ECO 1, and read the SDCs back (worst slack of the resolved SDCs with
+ECO 1: partition +0.052 / +0.181 ns, top +0.157 / +0.253 ns). The
+pictures, the integration notes and the pin and budget tables are those of
+runs P24, E6, T24 and TE6, whose figures this run repeats.
+
 ## RTL freeze and outlines
 
 The RTL is frozen. It has not changed since commit 0d66a6e, and a change
@@ -252,9 +290,8 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   `+test=short_frames` (16 cycles against 15; *Tororo-CORR verification*,
   section 7.7), which leaves the frozen partition OPEN on its bench and
   coverage and the frozen top OPEN on `levels`. ECO 1 closes it at the RTL
-  and in the layout (runs E6 and TE6), but a release run of `make signoff`
-  with the ECO has not been made; `make views-eco` was tried on copies of
-  those runs' folders only.
+  and in the layout (Release 1.2, runs E7 and TE7: `SIGNOFF PASS` for both
+  ECO configurations).
 - ECO 1's partition is at 54.1% routed utilization, against 53% within
   half a point. Its outline stays as frozen, and the ECO adds 502 cells,
   of which 193 are scan flops and 75 are the copy of the read register's
