@@ -342,13 +342,25 @@ A request waits until its packet starts. With the output idle, a status
 packet starts 16 cycles after its request and its first beat is presented 5
 cycles later; a dump starts 17 cycles after its request at the earliest (or
 after the cycle in which a held request can start) and its first beat is
-presented 13 cycles later. While a packet is on the output, the next one
-starts, once its own 16 or 17 cycles have passed, as soon as every beat of
-the packet ahead is in the output stage at the east pins, which holds five
-beats. A request presented in or after the cycle in which a packet starts
-waits behind that packet: one more status request can be accepted behind
-a started status packet, and a status request presented after a dump has
-started is sent after the dump's last beat. With the output idle, a status
+presented 13 cycles later. Behind another packet, the next one starts in
+the latest of these cycles:
+
+- the cycle in which it would start with the output idle;
+- the cycle after the fifth-last beat is presented, counting back from the
+  last beat of the packet ahead and including beats of earlier packets (no
+  bound while fewer than five beats have been presented since reset);
+- if the packet ahead is a status packet, 5 cycles after it started.
+
+An output beat is presented in the first cycle in which it is on
+``out_data`` with ``out_valid`` high, whether ``out_ready`` is high or not.
+The later of the last two bounds is never later than 3 cycles before the
+last beat of the packet ahead is presented, and exactly then with
+``out_ready`` high throughout; behind a status packet that started with the
+output idle, it is the cycle of that packet's first beat. A request
+presented in or after the cycle in which a packet starts waits behind that
+packet: one more status request can be accepted behind a started status
+packet, and a status request presented after a dump has started is sent
+after the dump's last beat. With the output idle, a status
 packet is started within 32 cycles of its request, and a dump is started
 and its first beat presented within 48 cycles of its request (or of the
 cycle in which a held request can start). Because a waiting status request
